@@ -48,7 +48,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn gplace place cts route gds check signoff-early clean ci picture
+.PHONY: all synth floorplan pdn gplace place cts route gds check targets signoff-early clean ci picture
 
 all: place
 
@@ -87,9 +87,15 @@ gds: route
 	$(call stage,gds,$(BUILD)/final.def flow/gds.py,klayout -b -r flow/gds.py -rd build_dir=$(BUILD),$(BUILD)/final.gds)
 
 # Hold the placed database to the floorplan and scan targets
+# Chains are stitched from placement on; give CHECK_CHAINS=0 for the globally placed database.
 CHECK_ODB ?= $(BUILD)/placed.odb
+CHECK_CHAINS ?= 1
 check:
-	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_CHAINS=$(CHECK_CHAINS) $(OPENROAD) scripts/check_floorplan.tcl
+
+# SLVT share and bin_quant stage slack of the routed database, or of CHECK_ODB_TARGETS
+targets:
+	CHECK_ODB=$(or $(CHECK_ODB_TARGETS),$(BUILD)/final.odb) $(OPENROAD) scripts/check_targets.tcl
 
 # Shift a pattern through every scan chain of the placed database, or of SCAN_ODB
 SCAN_ODB ?= $(BUILD)/placed.odb
@@ -118,5 +124,10 @@ picture: place
 signoff: gds
 	$(SIGNOFF) run signoff/ddc.toml --out build/signoff
 	$(MAKE) check CHECK_ODB=$(BUILD)/final.odb
+	$(MAKE) targets
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb
 	bash tests/xcheck/run_xcheck.sh
+	$(MAKE) views
+
+# Hand-off views: LEF, Liberty and SPEF by corner, netlists, SDC by mode, pin order and GDS
+include flow/views.mk

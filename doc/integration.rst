@@ -121,10 +121,81 @@ All flops are in 12 scan chains (``scan_in[11:0]`` to ``scan_out[11:0]``), balan
 ``scan_en`` at 1 in shift. Both clocks shift at 100 MHz. The chains invert (SDFH scan flops have an inverted output), so a
 pattern shifted in comes out inverted after an odd number of flops. The chain order is written by the flow at placement.
 
-Hand-off views
---------------
+Views
+-----
 
-The Makefile builds the block from its own checkout and the installed tools. ``make gds`` writes the routed database,
-its DEF, the gate-level netlist and the GDS (``build/ddc/final.*``), and the per-mode SDC is in ``constraints/``. The LEF
-abstract, Liberty timing views and SPEF are not built yet; until they are, integrate against the GDS, the netlist and
-this document.
+The hand-off views are built from the routed database by ``make views``, each in its own OpenROAD session, and checked
+by ``scripts/check_views.py`` before the target ends. By default the views of ``build/ddc/final.odb`` are written to
+``build/ddc/views/``, and ``make gds`` runs first if the database is missing or out of date. For another routed database,
+such as an ECO, name it and a folder of its own::
+
+    make views VIEWS_ODB=build/eco/final.odb VIEWS_DIR=build/eco/views
+
+The GDS is copied from ``final.gds`` beside the database, or from ``VIEWS_GDS`` if you give it. A step reruns only when
+the content of its inputs changes, and its log is ``views_STEP.log`` in the build folder.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+     - corner
+   * - layout
+     - ``claytonia_ddc.gds``
+     - copy of the stream written by ``make gds``
+     -
+   * - abstract
+     - ``claytonia_ddc.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, then the M9 obstruction is removed
+     -
+   * - netlist
+     - ``claytonia_ddc.v``
+     - ``write_verilog`` without fill, decap and tap cells
+     -
+   * - netlist with supplies
+     - ``claytonia_ddc_power.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell, for LVS
+     -
+   * - pin order
+     - ``claytonia_ddc_pins.csv``
+     - read from the pins of the database
+     -
+   * - parasitics
+     - ``claytonia_ddc_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
+     - SS, TT, FF
+   * - constraints
+     - ``claytonia_ddc_func.sdc``, ``claytonia_ddc_scan_shift.sdc``
+     - ``write_sdc`` after the mode's SDC, with the clocks propagated
+     - SS wires
+   * - timing model
+     - ``claytonia_ddc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``write_timing_model`` in func mode, one session per corner
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+
+The abstract blocks M1 to M8 over the whole block. Signal pins sit at the edge of the outline on the layers given
+under Placement and pins, and VDD and VSS are 28 M9 straps each, 2.0 um wide every 6.0 um and as tall as the core. M9
+carries no obstruction, so your grid can land on the straps from the pad layer, and the M9 gaps between them are free.
+
+The pin order lists every signal port with its edge, its place along that edge (from 1, south to north on the west and
+east edges, west to east on the north and south edges), its layer and the centre of its pin in um from the block's
+lower-left corner. It is generated from the database with the other views, so take it from the views folder rather than
+from the pin order table under Placement and pins.
+
+The timing models hold scan_en at 0, so scan_en has no arcs. Each output's clock-to-output includes the block's own
+clock tree, and the ``clk`` and ``ring_clk`` pins carry its minimum and maximum latency, so time your top with
+propagated clocks. The models are made from ``constraints/func.sdc`` without its ``set_driving_cell``, because
+``write_timing_model`` counts a driving cell on the clock port into every arc (36 ps more clock-to-output of
+``bb_valid`` at SS). The constraints that each model was made from are kept in ``work/`` in the views folder.
+Never write models of several corners in one session. The fast model then carries the slow corner's clock-to-output,
+which hides hold misses at the top.
+
+The extraction rules hold one process corner, so the three SPEF files carry the same values. They are named by corner
+so that you can read each with ``read_spef -corner``. The SDC views name registers inside the block as the reference
+pins of the port budgets (the registers nearest the mean clock arrival at SS), so they serve timing of the block's
+netlist with its SPEF, not of the timing model.
+
+The check fails ``make views`` unless every view is present, every netlist port appears in the LEF, the pin order and
+each Liberty with the same direction, the supply pins are M9 straps with no M9 obstruction, each Liberty carries its
+corner's nominal voltage, and the clock-to-output of every ``bb_`` output falls from SS to TT to FF.

@@ -539,10 +539,39 @@ width to height of 1.6. That gives a core of 160.3 x 100.2 um. Data flows from w
      - register ring and its crossings, under the ``ring_`` pins
 
 Macros sit on the manufacturing grid, against the core edge or at least 14 um from it, with room for about five hold
-buffers at each input. Signals use M1 to M7; M8 and M9 carry the power mesh. The grid has M1 and M2 rails, M5 and M6
-straps, M7 straps and an M8 and M9 mesh, with the block's pins on M9. The chip feeds the block from VDD and VSS bumps on
-a 40 um checkerboard, each bump a 16 um pad over the M9 straps. The static IR drop at the floorplan, with the macros'
-power alone, is 1.97% (VDD). The drop with the cells' power at the workload is judged by sign-off.
+buffers at each input. Signals use M1 to M7; M8 and M9 carry the power mesh.
+
+The chip feeds the block from VDD and VSS bumps on a 40 um checkerboard, each bump a 16 um pad over the M9 straps, so
+each rail has one bump for every 3,200 um2. Sign-off reads M7 to M9 at 0.4 ohm a square, and counts about 100 mW at the
+workload, 70 mW of it in the macros (each macro's view at the workload plus the stated 1.2 or 2.5 mW). The grid is
+sized for that.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - straps of each net
+     - where
+   * - M1, M2
+     - 0.018 um rails on every row
+     - cells
+   * - M5
+     - 0.12 um every 5.4 um (0.216 um every 1.35 um over macros, down to their M4 stripes)
+     - core
+   * - M6
+     - 0.544 um every 5.4 um (every 2.7 um over macros)
+     - core
+   * - M7
+     - 0.544 um every 2.7 um
+     - core
+   * - M8, M9
+     - 2.0 um every 6.0 um, the block's pins on M9
+     - core
+
+M6 and M7 straps are at the widest entry of their width tables, and M8 at its maximum width. The static IR drop at the
+floorplan, with each macro at the power that sign-off counts for it and without the cells, is 1.37% (VDD) and 1.41%
+(VSS). The drop with the cells' power at the workload is judged by sign-off. The sizing study is recorded in the run
+records (Power grid for the static IR drop).
 
 Signal quality
 --------------

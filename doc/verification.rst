@@ -226,6 +226,19 @@ Each check that the project writes was run once on an input that it must reject.
    * - floorplan and scan targets
      - ``scripts/check_floorplan.tcl``
      - a database with one bin-buffer macro moved 20 um west: the macro's band and keep-out fail; CI repeats this case
+   * - chain stitching
+     - ``make check CHECK_CHAINS=1``
+     - the globally placed database, before stitching: ``scan chains are stitched`` fails
+   * - SLVT share and bin_quant stage slack
+     - ``scripts/check_targets.tcl``
+     - ``tests/targets/run_negative.sh`` makes two bad databases from a placed one, every cell swapped to SLVT (100%
+       SLVT fails) and the bin_quant registers with their data drivers moved to the north-east corner (2.1 ps of
+       stage slack fails); CI repeats both
+   * - hand-off views
+     - ``scripts/check_views.py``
+     - an FF timing model written with SS and FF loaded in one session (its nominal voltage, voltage map and the order
+       of clock-to-output by corner fail), the stock abstract with its M9 obstruction and two pin directions flipped,
+       and an empty folder: each exits with status 1
    * - scan shift
      - ``scripts/scan_shift_sim.sh``
      - ``--break cut`` (one SI tied low), ``--break swap`` (SI of two chains exchanged) and ``--break lockup`` (latch

@@ -69,7 +69,10 @@ foreach corner {SS FF} {
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 define_process_corner -ext_model_index 0 X
+# Read the written SPEF back, because extract_parasitics alone leaves every driver unannotated for the timer.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 

@@ -57,12 +57,14 @@ say $report "routed_hold_wns_ss_ps [slack_ps SS min]"
 say $report "routed_hold_wns_ff_ps [slack_ps FF min]"
 
 # Repair what the routed wires broke
-# Moved and new cells are routed again incrementally, and the router still stops on overflow.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# Moved and new cells are routed again incrementally, and the router still stops on overflow. Hold keeps the tree's
+# 10 ps margin, because flat timing of the whole chip reads hold inside a block a few ps worse than the block alone.
+set hold_margin 10
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 1e-12 * $hold_margin} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_connect
   global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair.rpt

@@ -12,14 +12,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+# Sign-off reads M7 to M9 at 0.4 ohm a square, so the mesh is wide and dense: M8 and M9 straps at their 2 um maximum
+# width, and M6 and M7 straps at their widest allowed width. The drop study is in the specification.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # Vias
 # Cut pitches keep the V6 and V8 arrays within the deck's spacing.
@@ -31,11 +33,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grids down to the M4 supply pins
+# A macro draws several mA through its M4 stripes, so M5 and M6 are twice as dense over it as over the cells.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x21 fakeregfile_64x64} \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
@@ -66,16 +71,19 @@ for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$first_x + $column * $bump_pitch}]
     set y [expr {$first_y + $row * $bump_pitch}]
     puts $sources($net) [format "%.3f, %.3f, %.1f, %.2f" $x $y $pad_size [expr {$net eq "VDD" ? $supply_volts : 0.0}]]
-    # List points every 2 um along each M9 strap of the net under the pad
+    # List points on a 2 um grid over the part of each M9 strap of the net that lies under the pad
     foreach swire [[$block findNet $net] getSWires] {
       foreach wire [$swire getWires] {
         if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-        set strap_x [expr {([ord::dbu_to_microns [$wire xMin]] + [ord::dbu_to_microns [$wire xMax]]) / 2.0}]
-        if {abs($strap_x - $x) > $pad_size / 2.0} continue
+        set left [expr {max($x - $pad_size / 2.0, [ord::dbu_to_microns [$wire xMin]])}]
+        set right [expr {min($x + $pad_size / 2.0, [ord::dbu_to_microns [$wire xMax]])}]
         set low [expr {max($y - $pad_size / 2.0, [ord::dbu_to_microns [$wire yMin]])}]
         set high [expr {min($y + $pad_size / 2.0, [ord::dbu_to_microns [$wire yMax]])}]
-        for {set point [expr {$low + 1.0}]} {$point < $high} {set point [expr {$point + 2.0}]} {
-          lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $point]
+        if {$right - $left < 1.6 || $high - $low < 1.6} continue
+        for {set point_x [expr {$left + 0.8}]} {$point_x <= $right - 0.8 + 1e-6} {set point_x [expr {$point_x + 2.0}]} {
+          for {set point_y [expr {$low + 1.0}]} {$point_y < $high} {set point_y [expr {$point_y + 2.0}]} {
+            lappend points($net) [format {["M9", %.3f, %.3f]} $point_x $point_y]
+          }
         }
       }
     }
@@ -96,20 +104,27 @@ foreach net {VDD VSS} {
 }
 close $toml
 
+write_db $build_dir/pdn.odb
+
 # Static drop at the floorplan from the macros alone
-# M8 and M9 carry no resistance in the platform's RC table, which stops the analysis without these values.
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The sheet and via resistances are those that sign-off applies (M7 to M9 at 0.4 ohm a square); the platform gives M8
+# and M9 none. They are set after the database is written, so that later stages keep the platform's values.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+                      V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
 
 # Zero the Liberty's own macro power
 # The analysis adds the power given per instance to the timer's estimate, and the fakeram views give tens of mW of
-# clock power. A virtual clock with no activity leaves only leakage, so the stated macro powers hold.
+# clock power. A virtual clock with no activity leaves only leakage, and each macro then gets the power that sign-off
+# counts for it: its view's power at the workload (3.0 and 6.1 mW in the first routed run) plus the stated 1.2 and
+# 2.5 mW.
 create_clock -name idle -period 1000
 set_power_activity -global -activity 0.0
 set_power_activity -input -activity 0.0
-set macro_power(fakeram7_64x21) 1.2e-3
-set macro_power(fakeregfile_64x64) 2.5e-3
+set macro_power(fakeram7_64x21) 4.2e-3
+set macro_power(fakeregfile_64x64) 8.6e-3
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[info exists macro_power($master)]} {
@@ -124,5 +139,3 @@ foreach net {VDD VSS} {
   tee -file $build_dir/pdn_ir_$net.rpt \
     [list analyze_power_grid -net $net -vsrc $build_dir/bumps_$net.loc -voltage_file $build_dir/pdn_voltage_$net.csv]
 }
-
-write_db $build_dir/pdn.odb

@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run of the flow that decided something, in order. Timing is at SS (0.63 V, 100 C) with 5% derates and 27 ps of
-setup uncertainty; placement runs use ideal clocks, and ``route-w9`` gives sign-off's figures on the extracted layout
-(hold at FF). Area is the standard-cell area, macros, taps and fill aside.
+setup uncertainty; placement runs use ideal clocks, and ``route-w9`` and ``route-grid`` give sign-off's figures on the
+extracted layout (hold at FF). Area is the standard-cell area, macros, taps and fill aside.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +68,16 @@ setup uncertainty; placement runs use ideal clocks, and ``route-w9`` gives sign-
      - 0 router violations; DRC and LVS pass
      - 61,448 / 8,490
      - clock tree and routing
+   * - ``route-grid``
+     - 9
+     - GDS and whole sign-off
+     - +13.2
+     - 0
+     - +6.1 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 61,553 / 8,498
+     - power grid for the IR drop
 
 Records:
 
@@ -76,3 +86,4 @@ Records:
 - ``scan_output_short.rst``: the scan outputs shorted to their ties in the written netlist.
 - ``place_w9.rst``: the placement at FFT_WIDTH 9.
 - ``clock_tree_and_routing.rst``: the clock tree, routing, GDS and the whole sign-off run (``route-w9``).
+- ``ir_drop_grid.rst``: the power grid rebuilt for the static IR drop, and the whole sign-off run on it (``route-grid``).

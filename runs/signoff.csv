@@ -4,16 +4,16 @@ ddc,bench_loop_latency_cycles,10
 ddc,bench_out_samples_per_cycle,1
 ddc,bench_steady_end_ns,6220.44
 ddc,bench_steady_start_ns,246.364
-ddc,cell_area_um2,8490.4
+ddc,cell_area_um2,8498.06
 ddc,core_area_um2,16059.9
 ddc,die_area_um2,17203.9
 ddc,excepted_endpoints,128
 ddc,exceptions,10
-ddc,hold_slack_ns,0.005695
+ddc,hold_slack_ns,0.006119
 ddc,max_delays_ns,4.889
 ddc,period_ns,0.889
-ddc,power_mw,101.621
-ddc,setup_slack_ns,0.013393
+ddc,power_mw,101.718
+ddc,setup_slack_ns,0.013195
 ddc,synth_cells,53930
 ddc,timed_endpoints,34274
-ddc,wire_length_um,217669
+ddc,wire_length_um,219016

@@ -199,19 +199,6 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
-set stitched 0
-set scan_in_net [[$block findBTerm "scan_in\[0\]"] getNet]
-if {$scan_in_net ne "NULL"} {
-  foreach iterm [$scan_in_net getITerms] {
-    if {[[$iterm getMTerm] getName] in {SI D}} {
-      set stitched 1
-    }
-  }
-}
-if {!$stitched} {
-  puts "check_floorplan: note  scan chains are not stitched in this database, chain checks skipped"
-}
-set first_stages [synchronizer_first_stages $flops]
 # Next element of a chain behind a net, through any repair buffers
 proc chain_successors {net scan_out} {
   set found {}
@@ -243,6 +230,17 @@ proc chain_successors {net scan_out} {
   return $found
 }
 
+# Find out whether the chains are stitched
+# Global placement comes before stitching. A database named as stitched (CHECK_CHAINS=1) must have its chains.
+set scan_in_net [[$block findBTerm "scan_in\[0\]"] getNet]
+set stitched [expr {[llength [chain_successors $scan_in_net "scan_out\[0\]"]] > 0}]
+set chains_wanted [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)}]
+if {$chains_wanted} {
+  verdict $stitched "scan chains are stitched"
+} elseif {!$stitched} {
+  puts "check_floorplan: note  scan chains are not stitched in this database, chain checks skipped"
+}
+set first_stages [synchronizer_first_stages $flops]
 set lengths {}
 set chain 0
 while {$stitched && [$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {

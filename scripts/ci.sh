@@ -65,7 +65,7 @@ PY
 step "power sources match the grid" same_sources "$build/power_sources.toml" signoff/ddc.toml
 
 # Floorplan and scan targets
-step "check_floorplan" make check CHECK_ODB="$build/gplace.odb" THREADS="$threads"
+step "check_floorplan" make check CHECK_ODB="$build/gplace.odb" CHECK_CHAINS=0 THREADS="$threads"
 
 # The check must reject a moved macro
 moved_macro() {
@@ -96,6 +96,11 @@ TCL
   grep -qF "FAIL  $moved" "$scratch/moved_macro_check.log"
 }
 step "check_floorplan rejects a moved macro" moved_macro
+
+# SLVT share and bin_quant stage slack, and the same check on bad databases
+step "check_targets" env CHECK_ODB="$build/gplace.odb" openroad -exit -no_init -threads "$threads" scripts/check_targets.tcl
+step "check_targets rejects bad databases" env TARGETS_START="$build/gplace.odb" BUILD_DIR="$scratch" \
+  bash tests/targets/run_negative.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -32,9 +32,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and scan_out is tied low in the RTL"
 
-# Feed points
-# The chip places VDD and VSS bumps on a 40 um checkerboard centred on the die, each with a 16 um pad. These are the
-# points every 2 um along the M9 straps under each pad, copied from power_sources.toml, which flow/pdn.tcl generates.
 # Structure
 [[allow]]
 what = "latch"
@@ -82,43 +79,72 @@ reason = "status holding registers, loaded at the capture and stable until the n
 workload = "case=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+# Feed points
+# The chip places VDD and VSS bumps on a 40 um checkerboard centred on the die, each with a 16 um pad. These are the
+# points of a 2 um grid over the M9 straps under each pad, copied from power_sources.toml, which flow/pdn.tcl generates.
 sources.VDD = [
-  ["M9", 28.960, 5.245], ["M9", 28.960, 7.245], ["M9", 28.960, 9.245], ["M9", 28.960, 11.245],
-  ["M9", 28.960, 13.245], ["M9", 28.960, 15.245], ["M9", 28.960, 17.245], ["M9", 28.960, 19.245],
-  ["M9", 18.160, 5.245], ["M9", 18.160, 7.245], ["M9", 18.160, 9.245], ["M9", 18.160, 11.245],
-  ["M9", 18.160, 13.245], ["M9", 18.160, 15.245], ["M9", 18.160, 17.245], ["M9", 18.160, 19.245],
-  ["M9", 28.960, 85.245], ["M9", 28.960, 87.245], ["M9", 28.960, 89.245], ["M9", 28.960, 91.245],
-  ["M9", 28.960, 93.245], ["M9", 28.960, 95.245], ["M9", 28.960, 97.245], ["M9", 28.960, 99.245],
-  ["M9", 18.160, 85.245], ["M9", 18.160, 87.245], ["M9", 18.160, 89.245], ["M9", 18.160, 91.245],
-  ["M9", 18.160, 93.245], ["M9", 18.160, 95.245], ["M9", 18.160, 97.245], ["M9", 18.160, 99.245],
-  ["M9", 61.360, 45.245], ["M9", 61.360, 47.245], ["M9", 61.360, 49.245], ["M9", 61.360, 51.245],
-  ["M9", 61.360, 53.245], ["M9", 61.360, 55.245], ["M9", 61.360, 57.245], ["M9", 61.360, 59.245],
-  ["M9", 104.560, 5.245], ["M9", 104.560, 7.245], ["M9", 104.560, 9.245], ["M9", 104.560, 11.245],
-  ["M9", 104.560, 13.245], ["M9", 104.560, 15.245], ["M9", 104.560, 17.245], ["M9", 104.560, 19.245],
-  ["M9", 104.560, 85.245], ["M9", 104.560, 87.245], ["M9", 104.560, 89.245], ["M9", 104.560, 91.245],
-  ["M9", 104.560, 93.245], ["M9", 104.560, 95.245], ["M9", 104.560, 97.245], ["M9", 104.560, 99.245],
-  ["M9", 147.760, 45.245], ["M9", 147.760, 47.245], ["M9", 147.760, 49.245], ["M9", 147.760, 51.245],
-  ["M9", 147.760, 53.245], ["M9", 147.760, 55.245], ["M9", 147.760, 57.245], ["M9", 147.760, 59.245],
-  ["M9", 136.960, 45.245], ["M9", 136.960, 47.245], ["M9", 136.960, 49.245], ["M9", 136.960, 51.245],
-  ["M9", 136.960, 53.245], ["M9", 136.960, 55.245], ["M9", 136.960, 57.245], ["M9", 136.960, 59.245],
+  ["M9", 23.960, 5.245], ["M9", 23.960, 7.245], ["M9", 23.960, 9.245], ["M9", 23.960, 11.245],
+  ["M9", 23.960, 13.245], ["M9", 23.960, 15.245], ["M9", 23.960, 17.245], ["M9", 23.960, 19.245],
+  ["M9", 17.960, 5.245], ["M9", 17.960, 7.245], ["M9", 17.960, 9.245], ["M9", 17.960, 11.245],
+  ["M9", 17.960, 13.245], ["M9", 17.960, 15.245], ["M9", 17.960, 17.245], ["M9", 17.960, 19.245],
+  ["M9", 23.960, 85.245], ["M9", 23.960, 87.245], ["M9", 23.960, 89.245], ["M9", 23.960, 91.245],
+  ["M9", 23.960, 93.245], ["M9", 23.960, 95.245], ["M9", 23.960, 97.245], ["M9", 23.960, 99.245],
+  ["M9", 17.960, 85.245], ["M9", 17.960, 87.245], ["M9", 17.960, 89.245], ["M9", 17.960, 91.245],
+  ["M9", 17.960, 93.245], ["M9", 17.960, 95.245], ["M9", 17.960, 97.245], ["M9", 17.960, 99.245],
+  ["M9", 65.960, 45.245], ["M9", 65.960, 47.245], ["M9", 65.960, 49.245], ["M9", 65.960, 51.245],
+  ["M9", 65.960, 53.245], ["M9", 65.960, 55.245], ["M9", 65.960, 57.245], ["M9", 65.960, 59.245],
+  ["M9", 59.960, 45.245], ["M9", 59.960, 47.245], ["M9", 59.960, 49.245], ["M9", 59.960, 51.245],
+  ["M9", 59.960, 53.245], ["M9", 59.960, 55.245], ["M9", 59.960, 57.245], ["M9", 59.960, 59.245],
+  ["M9", 107.960, 5.245], ["M9", 107.960, 7.245], ["M9", 107.960, 9.245], ["M9", 107.960, 11.245],
+  ["M9", 107.960, 13.245], ["M9", 107.960, 15.245], ["M9", 107.960, 17.245], ["M9", 107.960, 19.245],
+  ["M9", 101.960, 5.245], ["M9", 101.960, 7.245], ["M9", 101.960, 9.245], ["M9", 101.960, 11.245],
+  ["M9", 101.960, 13.245], ["M9", 101.960, 15.245], ["M9", 101.960, 17.245], ["M9", 101.960, 19.245],
+  ["M9", 95.960, 5.245], ["M9", 95.960, 7.245], ["M9", 95.960, 9.245], ["M9", 95.960, 11.245],
+  ["M9", 95.960, 13.245], ["M9", 95.960, 15.245], ["M9", 95.960, 17.245], ["M9", 95.960, 19.245],
+  ["M9", 107.960, 85.245], ["M9", 107.960, 87.245], ["M9", 107.960, 89.245], ["M9", 107.960, 91.245],
+  ["M9", 107.960, 93.245], ["M9", 107.960, 95.245], ["M9", 107.960, 97.245], ["M9", 107.960, 99.245],
+  ["M9", 101.960, 85.245], ["M9", 101.960, 87.245], ["M9", 101.960, 89.245], ["M9", 101.960, 91.245],
+  ["M9", 101.960, 93.245], ["M9", 101.960, 95.245], ["M9", 101.960, 97.245], ["M9", 101.960, 99.245],
+  ["M9", 95.960, 85.245], ["M9", 95.960, 87.245], ["M9", 95.960, 89.245], ["M9", 95.960, 91.245],
+  ["M9", 95.960, 93.245], ["M9", 95.960, 95.245], ["M9", 95.960, 97.245], ["M9", 95.960, 99.245],
+  ["M9", 143.960, 45.245], ["M9", 143.960, 47.245], ["M9", 143.960, 49.245], ["M9", 143.960, 51.245],
+  ["M9", 143.960, 53.245], ["M9", 143.960, 55.245], ["M9", 143.960, 57.245], ["M9", 143.960, 59.245],
+  ["M9", 137.960, 45.245], ["M9", 137.960, 47.245], ["M9", 137.960, 49.245], ["M9", 137.960, 51.245],
+  ["M9", 137.960, 53.245], ["M9", 137.960, 55.245], ["M9", 137.960, 57.245], ["M9", 137.960, 59.245],
 ]
 sources.VSS = [
-  ["M9", 25.760, 45.245], ["M9", 25.760, 47.245], ["M9", 25.760, 49.245], ["M9", 25.760, 51.245],
-  ["M9", 25.760, 53.245], ["M9", 25.760, 55.245], ["M9", 25.760, 57.245], ["M9", 25.760, 59.245],
-  ["M9", 14.960, 45.245], ["M9", 14.960, 47.245], ["M9", 14.960, 49.245], ["M9", 14.960, 51.245],
-  ["M9", 14.960, 53.245], ["M9", 14.960, 55.245], ["M9", 14.960, 57.245], ["M9", 14.960, 59.245],
+  ["M9", 26.960, 45.245], ["M9", 26.960, 47.245], ["M9", 26.960, 49.245], ["M9", 26.960, 51.245],
+  ["M9", 26.960, 53.245], ["M9", 26.960, 55.245], ["M9", 26.960, 57.245], ["M9", 26.960, 59.245],
+  ["M9", 20.960, 45.245], ["M9", 20.960, 47.245], ["M9", 20.960, 49.245], ["M9", 20.960, 51.245],
+  ["M9", 20.960, 53.245], ["M9", 20.960, 55.245], ["M9", 20.960, 57.245], ["M9", 20.960, 59.245],
+  ["M9", 15.123, 45.245], ["M9", 15.123, 47.245], ["M9", 15.123, 49.245], ["M9", 15.123, 51.245],
+  ["M9", 15.123, 53.245], ["M9", 15.123, 55.245], ["M9", 15.123, 57.245], ["M9", 15.123, 59.245],
   ["M9", 68.960, 5.245], ["M9", 68.960, 7.245], ["M9", 68.960, 9.245], ["M9", 68.960, 11.245],
   ["M9", 68.960, 13.245], ["M9", 68.960, 15.245], ["M9", 68.960, 17.245], ["M9", 68.960, 19.245],
-  ["M9", 58.160, 5.245], ["M9", 58.160, 7.245], ["M9", 58.160, 9.245], ["M9", 58.160, 11.245],
-  ["M9", 58.160, 13.245], ["M9", 58.160, 15.245], ["M9", 58.160, 17.245], ["M9", 58.160, 19.245],
+  ["M9", 62.960, 5.245], ["M9", 62.960, 7.245], ["M9", 62.960, 9.245], ["M9", 62.960, 11.245],
+  ["M9", 62.960, 13.245], ["M9", 62.960, 15.245], ["M9", 62.960, 17.245], ["M9", 62.960, 19.245],
+  ["M9", 56.960, 5.245], ["M9", 56.960, 7.245], ["M9", 56.960, 9.245], ["M9", 56.960, 11.245],
+  ["M9", 56.960, 13.245], ["M9", 56.960, 15.245], ["M9", 56.960, 17.245], ["M9", 56.960, 19.245],
   ["M9", 68.960, 85.245], ["M9", 68.960, 87.245], ["M9", 68.960, 89.245], ["M9", 68.960, 91.245],
   ["M9", 68.960, 93.245], ["M9", 68.960, 95.245], ["M9", 68.960, 97.245], ["M9", 68.960, 99.245],
-  ["M9", 58.160, 85.245], ["M9", 58.160, 87.245], ["M9", 58.160, 89.245], ["M9", 58.160, 91.245],
-  ["M9", 58.160, 93.245], ["M9", 58.160, 95.245], ["M9", 58.160, 97.245], ["M9", 58.160, 99.245],
-  ["M9", 101.360, 45.245], ["M9", 101.360, 47.245], ["M9", 101.360, 49.245], ["M9", 101.360, 51.245],
-  ["M9", 101.360, 53.245], ["M9", 101.360, 55.245], ["M9", 101.360, 57.245], ["M9", 101.360, 59.245],
-  ["M9", 144.560, 5.245], ["M9", 144.560, 7.245], ["M9", 144.560, 9.245], ["M9", 144.560, 11.245],
-  ["M9", 144.560, 13.245], ["M9", 144.560, 15.245], ["M9", 144.560, 17.245], ["M9", 144.560, 19.245],
-  ["M9", 144.560, 85.245], ["M9", 144.560, 87.245], ["M9", 144.560, 89.245], ["M9", 144.560, 91.245],
-  ["M9", 144.560, 93.245], ["M9", 144.560, 95.245], ["M9", 144.560, 97.245], ["M9", 144.560, 99.245],
+  ["M9", 62.960, 85.245], ["M9", 62.960, 87.245], ["M9", 62.960, 89.245], ["M9", 62.960, 91.245],
+  ["M9", 62.960, 93.245], ["M9", 62.960, 95.245], ["M9", 62.960, 97.245], ["M9", 62.960, 99.245],
+  ["M9", 56.960, 85.245], ["M9", 56.960, 87.245], ["M9", 56.960, 89.245], ["M9", 56.960, 91.245],
+  ["M9", 56.960, 93.245], ["M9", 56.960, 95.245], ["M9", 56.960, 97.245], ["M9", 56.960, 99.245],
+  ["M9", 104.960, 45.245], ["M9", 104.960, 47.245], ["M9", 104.960, 49.245], ["M9", 104.960, 51.245],
+  ["M9", 104.960, 53.245], ["M9", 104.960, 55.245], ["M9", 104.960, 57.245], ["M9", 104.960, 59.245],
+  ["M9", 98.960, 45.245], ["M9", 98.960, 47.245], ["M9", 98.960, 49.245], ["M9", 98.960, 51.245],
+  ["M9", 98.960, 53.245], ["M9", 98.960, 55.245], ["M9", 98.960, 57.245], ["M9", 98.960, 59.245],
+  ["M9", 146.960, 5.245], ["M9", 146.960, 7.245], ["M9", 146.960, 9.245], ["M9", 146.960, 11.245],
+  ["M9", 146.960, 13.245], ["M9", 146.960, 15.245], ["M9", 146.960, 17.245], ["M9", 146.960, 19.245],
+  ["M9", 140.960, 5.245], ["M9", 140.960, 7.245], ["M9", 140.960, 9.245], ["M9", 140.960, 11.245],
+  ["M9", 140.960, 13.245], ["M9", 140.960, 15.245], ["M9", 140.960, 17.245], ["M9", 140.960, 19.245],
+  ["M9", 135.123, 5.245], ["M9", 135.123, 7.245], ["M9", 135.123, 9.245], ["M9", 135.123, 11.245],
+  ["M9", 135.123, 13.245], ["M9", 135.123, 15.245], ["M9", 135.123, 17.245], ["M9", 135.123, 19.245],
+  ["M9", 146.960, 85.245], ["M9", 146.960, 87.245], ["M9", 146.960, 89.245], ["M9", 146.960, 91.245],
+  ["M9", 146.960, 93.245], ["M9", 146.960, 95.245], ["M9", 146.960, 97.245], ["M9", 146.960, 99.245],
+  ["M9", 140.960, 85.245], ["M9", 140.960, 87.245], ["M9", 140.960, 89.245], ["M9", 140.960, 91.245],
+  ["M9", 140.960, 93.245], ["M9", 140.960, 95.245], ["M9", 140.960, 97.245], ["M9", 140.960, 99.245],
+  ["M9", 135.123, 85.245], ["M9", 135.123, 87.245], ["M9", 135.123, 89.245], ["M9", 135.123, 91.245],
+  ["M9", 135.123, 93.245], ["M9", 135.123, 95.245], ["M9", 135.123, 97.245], ["M9", 135.123, 99.245],
 ]

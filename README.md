@@ -18,38 +18,41 @@ IFFT with the output buffer column, NCO and loop at the east pins.*
 
 ## Status
 
-The full-size design is routed and streamed to GDS. A whole `signoff run signoff/ddc.toml` on it gives **SIGNOFF OPEN**:
-every check passes except the static IR drop, so the block is **not signed off**. The figures below come from commit
-1b5fb58 and the runs named in the table (`runs/` holds their records and the run table); the sign-off figures are
-recorded in `runs/signoff.csv`.
+The full-size design is routed and streamed to GDS, and a whole `signoff run signoff/ddc.toml` on it (run `route-grid`)
+gives **SIGNOFF PASS** in both modes at SS, TT and FF. The project's own checks that `make signoff` runs pass on the same
+database. The late rounding change (the ECO level `ddc_eco`) is not signed off yet, so the delivery as a whole is not
+done. The figures below come from the commit that added run `route-grid` to `runs/index.rst`, and the sign-off figures
+are recorded in `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at SS with OCV | 889 ps, 27 ps uncertainty | +13.4 ps worst slack, extracted | sign-off on `route-w9` |
-| hold at SS and FF | 8 ps uncertainty | +18.3 ps at SS, +5.7 ps at FF | sign-off on `route-w9` |
-| ring clock / scan shift | 5 ns / 10 ns | met in both modes; shift setup +3.6 ns, hold +5.7 ps at FF | sign-off on `route-w9` |
+| main clock, setup at SS with OCV | 889 ps, 27 ps uncertainty | +13.2 ps worst slack, extracted | sign-off on `route-grid` |
+| hold at SS and FF | 8 ps uncertainty | +13.5 ps at SS, +6.1 ps at FF | sign-off on `route-grid` |
+| ring clock / scan shift | 5 ns / 10 ns | met in both modes; shift setup +3.6 ns, hold +6.1 ps at FF | sign-off on `route-grid` |
 | throughput | 1 sample per cycle | 1.0000 | bench `workload` |
 | loop latency | at most 12 cycles | 10 cycles | bench `latency` |
-| ADC input delay, west | 356 ps | met | sign-off on `route-w9` |
-| east input and output delay | 578 ps | met; bb_ output setup +115 ps at SS, port skew 36 ps | sign-off on `route-w9` |
-| ring input and output delay | 2.5 ns | met | sign-off on `route-w9` |
-| outline | about 1.6:1, 52% starting utilization | core 160.3 x 100.2 um (1.60:1), 52.0% at the floorplan | `place-w9` |
-| layers | signals M1 to M7, M8 and M9 power only | routing check passes with top layer M7, 0 router violations | sign-off on `route-w9` |
-| SLVT share of cells | at most 28% | 79 of 61,448 cells (0.13%) | `route-w9` |
-| static IR drop | at most 3% per rail | **7.65% VDD, 6.61% VSS, open** | sign-off on `route-w9` |
-| scan | 12 balanced chains | 12 chains of 688 and 689 flops; shift simulation passes | `route-w9` |
-| cells | about 50,000 placed | 61,448 placed after the tree and hold repair (52,779 at placement) | `route-w9` |
-| DRC and LVS | no class of error beyond a stock block's | both pass | sign-off on `route-w9` |
+| ADC input delay, west | 356 ps | met | sign-off on `route-grid` |
+| east input and output delay | 578 ps | met; bb_ output setup +122 ps at SS, port skew 35 ps | sign-off on `route-grid` |
+| ring input and output delay | 2.5 ns | met | sign-off on `route-grid` |
+| outline | about 1.6:1, 52% starting utilization | core 160.3 x 100.2 um (1.60:1), 52.0% at the floorplan | `route-grid` |
+| layers | signals M1 to M7, M8 and M9 power only | routing check passes with top layer M7, 0 router violations | sign-off on `route-grid` |
+| SLVT share of cells | at most 28% | 0.1% of 61,553 cells | `make targets` on `route-grid` |
+| static IR drop | at most 3% per rail | 1.57% VDD, 1.72% VSS at 101.7 mW | sign-off on `route-grid` |
+| scan | 12 balanced chains | 12 chains of 688 and 689 flops; shift simulation passes | `make check`, `make scan-sim` on `route-grid` |
+| ECO reserve (bin_quant stage slack) | at least 300 ps | 485 ps at SS | `make targets` on `route-grid` |
+| cells | about 50,000 placed | 61,553 placed after the tree and hold repair (52,779 at placement) | `route-grid` |
+| DRC and LVS | no class of error beyond a stock block's | both pass | sign-off on `route-grid` |
 
 What is closed: the specification, reference model and RTL; the self-checking testbench (11 runs) passes on the RTL, on
 the synthesized netlist and on the routed netlist, with coverage (99.8% of lines, 96.5% of branches) and the mutant bars
-met; equivalence, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, routing, power, DRC and LVS.
+met; equivalence, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, routing, power, static IR
+drop, DRC and LVS. `make views` writes the hand-off views (LEF, Liberty by corner, SPEF, netlists, SDC by mode, pin
+order and GDS) and checks them.
 
-What is open, and listed in `signoff/pending`: the static IR drop. Sign-off counts 69.7 mW in the 14 macros, because it
-adds the specification's 1.2 and 2.5 mW per macro to the fakeram views' own internal power, and the grid was sized for
-the stated macro power alone. Not done yet: RTL freeze, the late rounding change as an ECO, and the hand-off views (LEF,
-Liberty, SPEF, SDC) beyond the GDS and netlist. This is a flat block, so there is no flat timing across a hierarchy to
-check. Hold at FF has 5.7 ps of margin.
+What is open: the late change as an ECO (level `ddc_eco`), and RTL freeze. The power and IR figures
+rest on the fakeram views, which sign-off counts with the specification's 1.2 and 2.5 mW per macro added to their own
+power (69.7 mW in the 14 macros), so they are estimates. Hold at FF has 6.1 ps of margin. This is a flat block, so
+there is no flat timing across a hierarchy to check. `signoff/pending` is empty.
 
 ## Tools
 
@@ -63,9 +66,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 |---|---|
 | `make` | synthesis, floorplan, power grid, global placement, scan stitching and placement repair into `build/ddc/` |
 | `make gds` | the clock tree, global and detailed routing, fill and the GDS (`build/ddc/final.gds`) |
-| `make signoff` | everything to GDS, the whole `signoff run`, and the project's own floorplan, scan shift and four-state checks |
+| `make signoff` | everything to GDS, the whole `signoff run`, the project's own floorplan, target, scan shift and four-state checks, and the views |
+| `make views` | the hand-off views of the routed database into `build/ddc/views/`, with their check |
+| `make targets` | SLVT share and bin_quant stage slack of the routed database |
 | `make scan-sim` | shifts a pattern through all 12 scan chains of a database (`SCAN_ODB`) |
-| `make ci` | the landing checks (this is the test command): bank-conflict check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the landing checks (this is the test command): bank-conflict check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement, `signoff run --early` on the placed database, the floorplan and target checks and their failing inputs |
 | `make check` | holds the placed database to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from `tests/scenarios.py` |
 | `python3 model/quality.py` | signal-quality figures of the arithmetic |
