@@ -119,7 +119,8 @@ picture: place
 	PICTURE_ODB=$(BUILD)/placed.odb PICTURE_TXT=$(BUILD)/placed_cells.txt $(OPENROAD) flow/picture.tcl
 	python3 scripts/layout_picture.py $(BUILD)/placed_cells.txt runs/layout_placed.png
 
-# Whole sign-off of the routed block, with the project's own checks of the targets that the command does not measure
+# Whole sign-off of the routed block and of its ECO, with the project's own checks of the targets that the command does
+# not measure
 .PHONY: signoff
 signoff: gds
 	$(SIGNOFF) run signoff/ddc.toml --out build/signoff
@@ -128,6 +129,14 @@ signoff: gds
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb
 	bash tests/xcheck/run_xcheck.sh
 	$(MAKE) views
+	$(MAKE) eco
+	$(SIGNOFF) run signoff/ddc_eco.toml --out build/signoff_eco
+	$(MAKE) check CHECK_ODB=$(dir $(BUILD))eco/final.odb
+	$(MAKE) targets CHECK_ODB_TARGETS=$(dir $(BUILD))eco/final.odb
+	$(MAKE) scan-sim SCAN_ODB=$(dir $(BUILD))eco/final.odb
 
 # Hand-off views: LEF, Liberty and SPEF by corner, netlists, SDC by mode, pin order and GDS
 include flow/views.mk
+
+# Late rounding change as an ECO on the routed database (make eco)
+include eco/eco.mk

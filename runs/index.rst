@@ -78,6 +78,16 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0 router violations; DRC and LVS pass
      - 61,553 / 8,498
      - power grid for the IR drop
+   * - ``eco-rehearsal``
+     - 9
+     - ECO on the routed ``route-w9``, part of sign-off
+     - +12.7
+     - 0
+     - +5.9 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - 61,880 / 8,539
+     - ECO rehearsal
 
 Records:
 
@@ -87,3 +97,5 @@ Records:
 - ``place_w9.rst``: the placement at FFT_WIDTH 9.
 - ``clock_tree_and_routing.rst``: the clock tree, routing, GDS and the whole sign-off run (``route-w9``).
 - ``ir_drop_grid.rst``: the power grid rebuilt for the static IR drop, and the whole sign-off run on it (``route-grid``).
+- ``eco_rehearsal.rst``: the rounding ECO rehearsed on the first routed database (``eco-rehearsal``).
+- ``rtl_freeze.rst``: RTL freeze, with the outline.

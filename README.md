@@ -21,8 +21,8 @@ IFFT with the output buffer column, NCO and loop at the east pins.*
 The full-size design is routed and streamed to GDS, and a whole `signoff run signoff/ddc.toml` on it (run `route-grid`)
 gives **SIGNOFF PASS** in both modes at SS, TT and FF. The project's own checks that `make signoff` runs pass on the same
 database. The late rounding change (the ECO level `ddc_eco`) is not signed off yet, so the delivery as a whole is not
-done. The figures below come from the commit that added run `route-grid` to `runs/index.rst`, and the sign-off figures
-are recorded in `runs/signoff.csv`.
+done. The figures below come from commit 0197faf (run `route-grid`), and the sign-off figures are recorded in
+`runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,10 +49,18 @@ met; equivalence, crossings, timing in both modes at SS, TT and FF, clocks, elec
 drop, DRC and LVS. `make views` writes the hand-off views (LEF, Liberty by corner, SPEF, netlists, SDC by mode, pin
 order and GDS) and checks them.
 
-What is open: the late change as an ECO (level `ddc_eco`), and RTL freeze. The power and IR figures
-rest on the fakeram views, which sign-off counts with the specification's 1.2 and 2.5 mW per macro added to their own
-power (69.7 mW in the 14 macros), so they are estimates. Hold at FF has 6.1 ps of margin. This is a flat block, so
-there is no flat timing across a hierarchy to check. `signoff/pending` is empty.
+What is open: the late change as an ECO (level `ddc_eco`). It was rehearsed on the first routed database
+(`runs/eco_rehearsal.rst`: 558 cells added, 126 removed, none moved, setup +12.7 ps and hold +5.9 ps in sign-off's
+timing), and `make eco` applies it to the frozen database; its whole sign-off is not recorded yet. The power and IR
+figures rest on the fakeram views, which sign-off counts with the specification's 1.2 and 2.5 mW per macro added to
+their own power (69.7 mW in the 14 macros), so they are estimates. Hold at FF has 6.1 ps of margin. This is a flat
+block, so there is no flat timing across a hierarchy to check. `signoff/pending` is empty.
+
+## RTL freeze
+
+The RTL is frozen (`runs/rtl_freeze.rst`). The outline is fixed with it: die 164.646 x 104.490 um, core 160.326 x
+100.170 um from (2.160, 2.160), 52.02% starting utilization. Later changes to the function go through `eco/` and
+`make eco` only.
 
 ## Tools
 
@@ -69,6 +77,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 | `make signoff` | everything to GDS, the whole `signoff run`, the project's own floorplan, target, scan shift and four-state checks, and the views |
 | `make views` | the hand-off views of the routed database into `build/ddc/views/`, with their check |
 | `make targets` | SLVT share and bin_quant stage slack of the routed database |
+| `make eco` | the late rounding change: patches a copy of the tree, synthesizes it and edits the routed database into `build/eco/` |
 | `make scan-sim` | shifts a pattern through all 12 scan chains of a database (`SCAN_ODB`) |
 | `make ci` | the landing checks (this is the test command): bank-conflict check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement, `signoff run --early` on the placed database, the floorplan and target checks and their failing inputs |
 | `make check` | holds the placed database to the floorplan and scan targets |
