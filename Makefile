@@ -91,7 +91,7 @@ gds: route
 CHECK_ODB ?= $(BUILD)/placed.odb
 CHECK_CHAINS ?= 1
 check:
-	CHECK_ODB=$(CHECK_ODB) CHECK_CHAINS=$(CHECK_CHAINS) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_START=$(CHECK_START) $(OPENROAD) scripts/check_floorplan.tcl
 
 # SLVT share and bin_quant stage slack of the routed database, or of CHECK_ODB_TARGETS
 targets:
@@ -131,7 +131,7 @@ signoff: gds
 	$(MAKE) views
 	$(MAKE) eco
 	$(SIGNOFF) run signoff/ddc_eco.toml --out build/signoff_eco
-	$(MAKE) check CHECK_ODB=$(dir $(BUILD))eco/final.odb
+	$(MAKE) check CHECK_ODB=$(dir $(BUILD))eco/final.odb CHECK_START=$(BUILD)/floorplan.odb
 	$(MAKE) targets CHECK_ODB_TARGETS=$(dir $(BUILD))eco/final.odb
 	$(MAKE) scan-sim SCAN_ODB=$(dir $(BUILD))eco/final.odb
 

@@ -62,7 +62,7 @@ Sign-off
      - +5.7 ps
      - +5.9 ps
    * - bin_quant stage slack at SS
-     - 573 ps
+     - 473 ps (placement estimate of ``place-w9``)
      - 327 ps (placement estimate)
    * - placed cells
      - 61,448
@@ -75,8 +75,9 @@ Sign-off
      - 221,040 um
 
 The bench runs the patched RTL against cases made by the patched model, so the rounding is compared bit for bit,
-including saturation and the flag. The 300 ps reserve of the bin_quant stage held: the rounding and saturation logic
-took 246 ps of it.
+including saturation and the flag. Both bin_quant figures above are placement estimates. On the frozen database the
+same change took the stage from 485.0 to 321.7 ps of extracted slack (``make targets``, record ``eco.rst``), so the
+300 ps reserve held.
 
 Not run and weaknesses
 ----------------------

@@ -88,6 +88,16 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0 router violations; DRC and LVS not run
      - 61,880 / 8,539
      - ECO rehearsal
+   * - ``eco-grid``
+     - 9
+     - ECO on the frozen ``route-grid``, GDS and whole sign-off
+     - +10.6
+     - 0
+     - +4.7 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 61,985 / 8,547
+     - rounding ECO
 
 Records:
 
@@ -99,3 +109,4 @@ Records:
 - ``ir_drop_grid.rst``: the power grid rebuilt for the static IR drop, and the whole sign-off run on it (``route-grid``).
 - ``eco_rehearsal.rst``: the rounding ECO rehearsed on the first routed database (``eco-rehearsal``).
 - ``rtl_freeze.rst``: RTL freeze, with the outline.
+- ``eco.rst``: the rounding ECO on the frozen database, signed off as ``ddc_eco`` (``eco-grid``).

@@ -2,7 +2,11 @@
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/../flow/scan.tcl
 set placed $::env(CHECK_ODB)
+# The ECO's database starts from the frozen floorplan, which CHECK_START names.
 set start [file join [file dirname $placed] floorplan.odb]
+if {[info exists ::env(CHECK_START)] && $::env(CHECK_START) ne ""} {
+  set start $::env(CHECK_START)
+}
 set failures 0
 set passes 0
 proc verdict {ok text} {

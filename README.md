@@ -19,10 +19,11 @@ IFFT with the output buffer column, NCO and loop at the east pins.*
 ## Status
 
 The full-size design is routed and streamed to GDS, and a whole `signoff run signoff/ddc.toml` on it (run `route-grid`)
-gives **SIGNOFF PASS** in both modes at SS, TT and FF. The project's own checks that `make signoff` runs pass on the same
-database. The late rounding change (the ECO level `ddc_eco`) is not signed off yet, so the delivery as a whole is not
-done. The figures below come from commit 0197faf (run `route-grid`), and the sign-off figures are recorded in
-`runs/signoff.csv`.
+gives **SIGNOFF PASS** in both modes at SS, TT and FF. The late rounding change, applied by `make eco` to that frozen
+database, gives **SIGNOFF PASS** at its own level `ddc_eco` (run `eco-grid`). The project's own checks that
+`make signoff` runs pass on both databases (they were run stage by stage in one build, not yet as a single
+`make signoff` from a clean checkout). The figures below come from commit 0197faf (run `route-grid`) and, for the
+ECO, from the commit that adds `runs/eco.rst`; the sign-off figures of both levels are recorded in `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,12 +50,15 @@ met; equivalence, crossings, timing in both modes at SS, TT and FF, clocks, elec
 drop, DRC and LVS. `make views` writes the hand-off views (LEF, Liberty by corner, SPEF, netlists, SDC by mode, pin
 order and GDS) and checks them.
 
-What is open: the late change as an ECO (level `ddc_eco`). It was rehearsed on the first routed database
-(`runs/eco_rehearsal.rst`: 558 cells added, 126 removed, none moved, setup +12.7 ps and hold +5.9 ps in sign-off's
-timing), and `make eco` applies it to the frozen database; its whole sign-off is not recorded yet. The power and IR
-figures rest on the fakeram views, which sign-off counts with the specification's 1.2 and 2.5 mW per macro added to
-their own power (69.7 mW in the 14 macros), so they are estimates. Hold at FF has 6.1 ps of margin. This is a flat
-block, so there is no flat timing across a hierarchy to check. `signoff/pending` is empty.
+The ECO (`runs/eco.rst`) added 558 cells and removed 126, moved none, and left 321.7 ps of slack in the bin_quant
+stage; setup is +10.6 ps at SS and hold +4.7 ps at FF after it, IR drop 1.57% and 1.72%.
+
+What is open or weak: the power and IR figures rest on the fakeram views, which sign-off counts with the
+specification's 1.2 and 2.5 mW per macro added to their own power (69.7 mW in the 14 macros), so they are estimates.
+Hold at FF has 6.1 ps of margin in the frozen design and 4.7 ps after the ECO, less than flat timing of a chip can take
+from a block. The ECO routes every signal net again on its guides, so the frozen wires are not kept. The specification
+still describes truncation in the bin quantizer. This is a flat block, so there is no flat timing across a hierarchy to
+check. `signoff/pending` is empty.
 
 ## RTL freeze
 
