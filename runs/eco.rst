@@ -47,7 +47,8 @@ on ``build/eco/final.odb``. The ECO stage took 1,946 s at four threads.
 
 ``[frozen]`` found no change of ports, pins, pin order or outline, and equivalence proved every register of the routed
 netlist against the patched RTL's synthesis. ``make check`` (with the frozen floorplan as start), ``make targets`` and
-``make scan-sim`` pass on the ECO database, with 12 chains balanced within one flop.
+``make scan-sim`` pass on the ECO database, with 12 chains balanced within one flop, and
+``make views VIEWS_ODB=build/eco/final.odb VIEWS_DIR=build/eco/views`` writes its hand-off views and passes their check.
 
 Hold at FF fell to 4.7 ps of margin, because every signal net is routed again on its old guides. Flat timing of a chip
 has been seen to read hold inside a block 4 to 6 ps worse than the block alone, so a top that times this block flat

@@ -23,7 +23,7 @@ gives **SIGNOFF PASS** in both modes at SS, TT and FF. The late rounding change,
 database, gives **SIGNOFF PASS** at its own level `ddc_eco` (run `eco-grid`). The project's own checks that
 `make signoff` runs pass on both databases (they were run stage by stage in one build, not yet as a single
 `make signoff` from a clean checkout). The figures below come from commit 0197faf (run `route-grid`) and, for the
-ECO, from the commit that adds `runs/eco.rst`; the sign-off figures of both levels are recorded in `runs/signoff.csv`.
+ECO, from commit 6fafc3c (run `eco-grid`); the sign-off figures of both levels are recorded in `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
