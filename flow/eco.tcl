@@ -731,7 +731,10 @@ if {$moved + $removed >= 0.03 * $frozen_cells} {
 # Timing with extracted wires
 source $platform_dir/setRC.tcl
 define_process_corner -ext_model_index 0 X
+# Read the written SPEF back, because extract_parasitics alone leaves every driver unannotated for the timer.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set quantizer_pins [register_pins u_bin_quant.out_word* D]

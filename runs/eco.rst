@@ -55,4 +55,6 @@ has been seen to read hold inside a block 4 to 6 ps worse than the block alone, 
 must check these paths. The
 ECO's own report after extraction reads no wire parasitics (the fault that ``ir_drop_grid.rst`` describes for the
 final stage), so its setup and hold lines are not used; the figures above are sign-off's and ``make targets``'.
+``flow/eco.tcl`` was changed after this run to read its SPEF back, as the final stage does. That changes only its
+report, and it has not been run since.
 The specification still describes truncation in the bin quantizer; the patch changes the RTL, model and unit bench only.
