@@ -19,21 +19,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the target utilization and aspect ratio
+# Fixed outline
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
-set core_llx $core_margin
-set core_lly $core_margin
-set core_urx [expr {$core_llx + $core_width}]
-set core_ury [expr {$core_lly + $core_height}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
-  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+lassign $core_box core_llx core_lly core_urx core_ury
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.4f), utilization %.1f%%" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.4f), starting utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

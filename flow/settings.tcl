@@ -49,9 +49,12 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set scan_chains 12
 
 # Floorplan targets
+# The outline was sized from the first synthesis at 52% utilization and 1.6:1, and is fixed since RTL freeze.
 set core_utilization 0.52
 set aspect_ratio 1.6
 set core_margin 2.16
+set die_box {0.000 0.000 164.646 104.490}
+set core_box {2.160 2.160 162.486 102.330}
 set tap_cell TAPCELL_ASAP7_75t_L
 set signal_top_layer M7
 set signal_bottom_layer M2

@@ -56,6 +56,20 @@ set core_llx [um [$core xMin]]
 set core_lly [um [$core yMin]]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
+# Outline fixed at RTL freeze
+proc same_box {box figures} {
+  foreach edge {xMin yMin xMax yMax} value $figures {
+    if {[$box $edge] != [ord::microns_to_dbu $value]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc box_text {box} {
+  return [format "(%.3f, %.3f) to (%.3f, %.3f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+verdict [same_box $die $die_box] "die [box_text $die] (fixed: $die_box)"
+verdict [same_box $core $core_box] "core [box_text $core] (fixed: $core_box)"
 set ratio [expr {$core_width / $core_height}]
 verdict [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] [format "core %.2f x %.2f um, width/height %.4f" $core_width $core_height $ratio]
 
