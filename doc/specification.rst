@@ -371,6 +371,26 @@ A reset of the clk domain alone therefore leaves the ring and its registers as t
 defaults until the next ``ring_load``. A reset of the ring domain alone clears the ring and its shadow registers; the clk
 domain keeps its active settings and its traffic.
 
+Status bits
+~~~~~~~~~~~
+
+``offset_clamped``, ``fft_saturated`` and ``out_saturated`` are sticky bits in the clk domain. An event counts from the
+edge at which its sticky bit first holds it. A capture at a later edge reports the event, and a capture at that edge or
+earlier leaves it for the next load.
+
+``fft_saturated`` is set by the split. Its events are counted from the block's read start edge (``SPLIT_START + 48 b``),
+with n the read cycle of the word (0 to 31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``fft_saturated`` holds it from edge
+   * - a bin word read with its flag set, as ``A`` or ``B`` of either lane
+     - read start + 7 + n
+   * - a saturation in ``X``
+     - read start + 9 + n
+
 Resets
 ------
 

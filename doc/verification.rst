@@ -102,11 +102,12 @@ values in the cycles without ``cr_err_valid``, and ``ring_din`` carries random b
        stepping an odd multiple of
        2\ :sup:`12` a sample so that every table address is used, forward and backward; loop disabled under random
        full-range error words; then, after a reset of the clk domain alone, six isolated blocks of a period-8
-       pattern that saturate either the first IFFT butterfly or the split and nothing else, each read back by two
-       loads placed at the edges of the event
+       pattern that saturate either the first IFFT butterfly or the split and nothing else, and two blocks whose
+       only event is a flagged bin word, each read back by two loads placed at the edges of the event
      - ADC clip to -127, saturation in the split, IFFT and rotator, ``fft_saturated`` and ``out_saturated``, quadrant
        folding, ``loop_enable`` at 0, the first IFFT butterfly as the only source of ``out_saturated``, the edges at
-       which the split and IFFT events reach the status (specification, Number formats, NCO rotator)
+       which a flagged bin word, the split and the IFFT events reach the status (specification, Number formats, NCO
+       rotator, Status bits)
    * - ``+case=ring``
      - 24 chained bytes through the ring; 13 configurations in mid-traffic, each read back by the next, with a load on the
        last shift edge, a second load before the status returns, shifting through the status return, ``run``,
@@ -154,28 +155,30 @@ exists. The output ends with ``XCHECK PASS`` or ``XCHECK FAIL`` and the exit sta
 Status events
 -------------
 
-The model places every status event at the edge at which its sticky bit holds it. The split and the IFFT events are
-counted from the block's read start edge, and a capture at an edge inside a window gives a don't-care status byte.
+The model places every status event at the edge at which its sticky bit holds it. A flagged bin word and a
+saturation in ``X`` are placed exactly where the specification puts them (Status bits). The IFFT events are counted
+from the block's read start edge and have a window, and a capture at an edge inside it gives a don't-care status byte.
 
 .. list-table::
    :header-rows: 1
 
    * - event
      - sticky bit holds it at
-   * - bin word flagged, read cycle n
-     - read start + 7 + n
-   * - saturation in ``X``, read cycle n
-     - read start + 9 + n
    * - IFFT saturation
      - read start + 11 (first butterfly, first output) to read start + 82, depending on the stage and position
    * - rotator saturation
      - the edge at which the sample leaves
 
-The model does not tell a flagged word from a saturation in ``X``, so it keeps the window +7 to +9 for both. The
-second half of ``+case=fullscale`` places captures at exactly +7 and +10 for a split saturation and at +11 and +83
-for a first-butterfly saturation, so an error of one edge in these figures fails the run. The patterns repeat every
-8 samples, which keeps every window bin other than 32 and 64 at exactly zero, and ``tests/scenarios.py`` checks with
-the model's arithmetic that in every block of that stretch only the intended stage saturates.
+The second half of ``+case=fullscale`` places captures at exactly +7 and +10 for a split saturation in read cycle 0,
+at +9 and +10 for a first flagged word in read cycle 2, and at +11 and +83 for a first-butterfly saturation, so an
+error of one edge in these figures fails the run. The period-8 patterns keep every window bin other than 32 and 64 at
+exactly zero, and ``tests/scenarios.py`` checks with the model's arithmetic that in every block of that stretch only
+the intended source fires, and that the first flagged word is read in cycle 2.
+
+The flagged-word pattern is four full-scale sample pairs, 32 pairs apart with alternating signs. They meet as
+(254, 254) at position 40 of the FFT's first pass, where the twiddle of -45 degrees saturates. The flag reaches every bin
+of the form 4 m + 2, while no bin exceeds 8, so neither the split nor the IFFT saturates. The flag comes from the FFT
+and not from the bin quantizer, so the pattern holds with rounding in the quantizer as well.
 
 The patterns are set for ``FFT_WIDTH`` 9 and also meet the checks at 10. The first-butterfly pattern puts 123 into bin 64 and 148 into bin 32, so only
 their sum passes the limit of 255, and the split pattern drives bin 32 to 263 before the split limits it. The blocks on
@@ -214,6 +217,12 @@ Each check that the project writes was run once on an input that it must reject.
      - ``tb/ddc_tb.sv``
      - a corrupted expected line, a corrupted ring line, a short case file, a missing case, no ``+case``, a wrong period and
        a forced watchdog, on a stub design: each ended in BENCH FAIL
+   * - flagged-word status edge
+     - ``obj_dir/Vddc_tb +case=fullscale +period_ns=0.889``
+     - a scratch copy of the RTL in which ``real_split`` passes the flagged-word term of ``fft_sat_event`` through one
+       more register: ``MISMATCH ring line 1591: expected ring_dout 02, got 00`` (the capture at +10) and BENCH FAIL.
+       With the term taken one cycle early: ``MISMATCH ring line 1513: expected ring_dout 00, got 02`` (the capture
+       at +9). Both copies pass the cases from before the flagged-word blocks.
    * - four-state check
      - ``tests/xcheck/run_xcheck.sh``
      - a stub with an unreset flop driving ``bb_marker``: XCHECK FAIL on both the Icarus and the Yosys path
@@ -272,6 +281,3 @@ the RTL; no proof was run, since the sign-off tool's own proof does not finish o
   only reader is the last delay commutator (depth 1), which takes input for the 32 valid cycles and one drain cycle of
   each block. The word taken in the drain cycle is never passed on, and the next block refills the commutator from
   valid data.
-
-The flagged-word edge (+7) is not pinned by a run, because no pattern was
-found that flags a bin word in the window without also saturating ``X``.

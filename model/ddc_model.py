@@ -164,7 +164,10 @@ class ClkDomain:
             samples = arith.adc_unpack(words)
             self.spectrum_cache[key] = arith.block_spectrum(samples, self.width)
         bins_re, bins_im, bins_flag = self.spectrum_cache[key]
-        y_re, y_im, split_events = arith.real_split(bins_re, bins_im, bins_flag, centre, self.quarter, self.width)
+        y_re, y_im, _ = arith.real_split(bins_re, bins_im, bins_flag, centre, self.quarter, self.width)
+        window = arith.window_bins(centre)
+        flagged = bins_flag[window] | bins_flag[(128 - window) % 128]
+        _, _, saturated = arith.real_split(bins_re, bins_im, np.zeros_like(bins_flag), centre, self.quarter, self.width)
         pos_re, pos_im, ifft_events = arith.ifft64(y_re, y_im, self.width)
         out_re, sat_re = arith.to_output10(pos_re, self.width)
         out_im, sat_im = arith.to_output10(pos_im, self.width)
@@ -172,9 +175,10 @@ class ClkDomain:
         time_q = arith.positions_to_bins(out_im, 6)
         edge = self.cycle
         for cycle in range(32):
-            if split_events[cycle] or split_events[cycle + 32]:
-                first_edge, last_edge = timing.FFT_SAT_STICKY
-                self.sticky.event("fft_saturated", edge + cycle + first_edge, edge + cycle + last_edge)
+            if flagged[cycle] or flagged[cycle + 32]:
+                self.sticky.event("fft_saturated", edge + cycle + timing.FLAGGED_WORD_STICKY)
+            if saturated[cycle] or saturated[cycle + 32]:
+                self.sticky.event("fft_saturated", edge + cycle + timing.SPLIT_SAT_STICKY)
         if ifft_events or np.any(sat_re | sat_im):
             first_edge, last_edge = timing.IFFT_SAT_STICKY
             self.sticky.event("out_saturated", edge + first_edge, edge + last_edge)

@@ -12,9 +12,10 @@ ROTATOR_SAT_STICKY = 0
 
 # Split and IFFT events, counted from the block's read start edge. A capture inside a window
 # makes the status byte don't-care.
-# fft_saturated: (first, last) edge after read start + read cycle n of the word. A flagged bin word is
-# held at +7 and a saturation in X at +9, and the model does not tell the two apart.
-FFT_SAT_STICKY = (7, 9)
+# fft_saturated: edge after read start + read cycle n. A bin word read with its flag set is held at +7,
+# a saturation in X at +9.
+FLAGGED_WORD_STICKY = 7
+SPLIT_SAT_STICKY = 9
 # out_saturated from the IFFT or the 10-bit conversion: the first butterfly's first output is held
 # at +11, and a later event depends on the stage and position that saturates
 IFFT_SAT_STICKY = (11, 82)

@@ -402,8 +402,8 @@ def clamp():
 
 
 def fullscale(width=FFT_WIDTH):
-    case = Case("fullscale", 8600, 105, "clipping 16-QAM, an overdriven tone and two-level noise at every NCO table phase, "
-                "saturation status, then blocks that saturate one stage alone")
+    case = Case("fullscale", 9100, 105, "clipping 16-QAM, an overdriven tone and two-level noise at every NCO table phase, "
+                "saturation status, then blocks that saturate one stage alone or carry flagged bin words")
     cycle0, j = case.start()
     n = 5200
 
@@ -718,6 +718,20 @@ FIRST_BUTTERFLY_PATTERN = [127, 60, -60, -60, 0, -60, -60, 60]
 SPLIT_PATTERN = [127, 96, 0, -96, -127, -96, 0, 96]
 
 
+# Four full-scale pairs z[8 + 32 m] of signs +, -, +, - meet at position 40 of the first pass as (254, 254), and the
+# twiddle of angle -45 degrees there saturates. The flag reaches every bin k = 2 mod 4, so the first flagged word of
+# the window is read in cycle 2, while every bin stays below 9 and nothing else saturates.
+def flag_pattern():
+    samples = np.zeros(256, dtype=np.int64)
+    for index, sign in enumerate((1, -1, 1, -1)):
+        pair = 8 + 32 * index
+        samples[2 * pair:2 * pair + 2] = 127 * sign
+    return samples
+
+
+FLAG_FIRST_CYCLE = 2
+
+
 def ifft_saturations(y_re, y_im, width):
     """Saturation counts of the IFFT stages in graph order and of the output conversion, and the 10-bit samples."""
     re = np.asarray(y_re, dtype=np.int64)
@@ -742,17 +756,25 @@ def ifft_saturations(y_re, y_im, width):
 
 
 def block_sources(words, width):
-    """Status sources of one block at centre 64, q 0 and NCO phase 0: split events, IFFT counts, rotator."""
+    """Status sources of one block at centre 64, q 0 and NCO phase 0: first read cycle with a flagged word (None
+    without one), saturations in X, IFFT counts, rotator."""
     bins_re, bins_im, bins_flag = arith.block_spectrum(arith.adc_unpack(words), width)
-    y_re, y_im, split_events = arith.real_split(bins_re, bins_im, bins_flag, 64, 0, width)
+    y_re, y_im, _ = arith.real_split(bins_re, bins_im, bins_flag, 64, 0, width)
+    _, _, saturated = arith.real_split(bins_re, bins_im, np.zeros_like(bins_flag), 64, 0, width)
+    window = arith.window_bins(64)
+    flagged = bins_flag[window] | bins_flag[(128 - window) % 128]
+    cycles = [cycle for cycle in range(32) if flagged[cycle] or flagged[cycle + 32]]
     counts, time_re, time_im = ifft_saturations(y_re, y_im, width)
     rotator = any(arith.rotate(time_re[m], time_im[m], 0)[2] for m in range(arith.KEEP_FIRST, arith.KEEP_LAST + 1))
-    return int(np.count_nonzero(split_events)), counts, rotator
+    return cycles[0] if cycles else None, int(np.count_nonzero(saturated)), counts, rotator
 
 
 # Status captures as (pattern, load placed exactly, capture edge after the block's read start)
+# The flag captures fall on the edge at which the first flagged word is held and on the next one.
 STATUS_PLAN = [("ifft", "first", 11), ("split", "first", 7), ("ifft", "second", 83), ("split", "second", 10),
-               ("ifft", "first", 11), ("split", "second", 10)]
+               ("ifft", "first", 11), ("split", "second", 10),
+               ("flag", "first", timing.FLAGGED_WORD_STICKY + FLAG_FIRST_CYCLE),
+               ("flag", "second", timing.FLAGGED_WORD_STICKY + FLAG_FIRST_CYCLE + 1)]
 
 
 def status_stretch(case, start, j, width, plan=None):
@@ -771,7 +793,8 @@ def status_stretch(case, start, j, width, plan=None):
         return not near_coincidence(load_line - 8, 12)
 
     patterns = {"ifft": FIRST_BUTTERFLY_PATTERN, "split": SPLIT_PATTERN}
-    window_first = {"ifft": timing.IFFT_SAT_STICKY[0], "split": timing.FFT_SAT_STICKY[0]}
+    window_first = {"ifft": timing.IFFT_SAT_STICKY[0], "split": timing.SPLIT_SAT_STICKY,
+                    "flag": timing.FLAGGED_WORD_STICKY + FLAG_FIRST_CYCLE}
     earliest_block = 2
     kinds = {}
     next_load = j + 8
@@ -789,7 +812,10 @@ def status_stretch(case, start, j, width, plan=None):
 
         # the block's own 256 samples carry the pattern, the rest stays at zero
         lines = np.arange(cycle0 + 48 * block, cycle0 + 48 * block + 64)
-        samples = np.asarray(patterns[kind])[(4 * (lines - cycle0))[:, None] % 8 + np.arange(4)]
+        if kind == "flag":
+            samples = flag_pattern()
+        else:
+            samples = np.asarray(patterns[kind])[(4 * (lines - cycle0))[:, None] % 8 + np.arange(4)]
         case.signal(lines[0], lines[-1] + 1, samples.reshape(-1))
         kinds[block] = kind
         case.configure(first - 8)
@@ -805,12 +831,13 @@ def status_stretch(case, start, j, width, plan=None):
     last_block = (case.n_clk - cycle0 - 64) // 48
     for block in range(last_block + 1):
         words = case.adc_data[cycle0 + 48 * block:cycle0 + 48 * block + 64]
-        split_events, counts, rotator = block_sources(words, width)
+        flagged, split_events, counts, rotator = block_sources(words, width)
         kind = kinds.get(block)
-        wanted = (1 if kind == "split" else 0, [1 if kind == "ifft" and index == 0 else 0 for index in range(len(counts))],
-                  False)
-        if (split_events, counts, rotator) != wanted:
-            raise ValueError(f"{case.name}: block {block} has split {split_events}, IFFT {counts}, rotator {rotator}")
+        wanted = (FLAG_FIRST_CYCLE if kind == "flag" else None, 1 if kind == "split" else 0,
+                  [1 if kind == "ifft" and index == 0 else 0 for index in range(len(counts))], False)
+        if (flagged, split_events, counts, rotator) != wanted:
+            raise ValueError(f"{case.name}: block {block} has its first flagged word in read cycle {flagged}, "
+                             f"split {split_events}, IFFT {counts}, rotator {rotator}")
     if clk_after_ring(j + 9) > case.n_clk - 100:
         raise ValueError(f"{case.name}: status stretch longer than the case")
 
