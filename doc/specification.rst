@@ -643,3 +643,15 @@ Every flop is a scan flop (SDFH, whose inverted output makes the chains invert) 
 ``scan_out[11:0]``, stitched by placement and balanced to within one flop. A DLLx1 lockup latch is placed wherever a chain
 passes from one clock to the other, and no chain ends on the first stage of a synchronizer. In ``scan_shift`` mode
 ``scan_en`` is 1 and both clocks run at 10 ns from the tester. Clock gates are held open by ``scan_en`` during shift.
+
+Late rounding change
+--------------------
+
+After sign-off, the bin quantizer changes from truncation to rounding where the FFT outputs enter the bin buffer.
+Truncation biases every bin word toward minus infinity and leaves a DC spur, which rounding removes. The rounded value is
+limited symmetrically, and either limit sets the flag.
+
+The change is made as an ECO on the frozen, signed-off database, and the outline, pins and macros stay where they are. It
+is held in ``eco/bin_quant_rounding.patch``. ``make eco`` exports the committed tree, applies the patch to that copy and
+builds the ECO from it, and the copy's RTL, model, unit bench and bin quantizer text then describe the rounding. You sign
+off the result with ``signoff/ddc_eco.toml``. The rest of this specification describes the design before the change.

@@ -1,6 +1,41 @@
-diff -ru a/model/ddc_arith.py b/model/ddc_arith.py
---- a/model/ddc_arith.py	2026-12-24 10:52:14.468526860 +0000
-+++ b/model/ddc_arith.py	2026-12-24 10:52:14.470883401 +0000
+diff -ruN a/doc/specification.rst b/doc/specification.rst
+--- a/doc/specification.rst	2026-12-24 15:21:47.149582193 +0000
++++ b/doc/specification.rst	2026-12-24 15:21:50.514994635 +0000
+@@ -37,7 +37,7 @@
+      - four-lane 128-point radix-2\ :sup:`2` FFT, natural order in, bit-reversed order out
+    * - bin quantizer
+      - ``bin_quant``
+-     - drops the FFT's three extra fraction bits, a pipeline stage of its own
++     - rounds off the FFT's three extra fraction bits and saturates, a pipeline stage of its own
+    * - bin buffer
+      - ``bin_buffer``
+      - eight ``fakeram7_64x21`` as four banks in ping and pong, the read address generator and the bank-to-lane crossbar
+@@ -191,10 +191,11 @@
+ Bin quantizer
+ ~~~~~~~~~~~~~
+ 
+-``bin_quant`` takes the W+3-bit FFT output and returns ``v >>> 3`` on each component. A result of -2\ :sup:`W-1` is replaced
+-by -(2\ :sup:`W-1` - 1) and sets the flag. The flag of the FFT word is passed on. The three dropped bits are not read, so
+-synthesis removes them and the logic that only they use. The stage is a pipeline register of its own, and its paths keep at
+-least 300 ps of setup slack at SS so that the later rounding change fits.
++``bin_quant`` takes the W+3-bit FFT output and rounds each component ``v`` to W bits by convergent rounding (halves to
++even). With ``f = v & 7``, the rounded value is ``(v >>> 3) + 1`` when f is 5 to 7, or when f is 4 and ``v >>> 3`` is odd,
++and ``v >>> 3`` otherwise. Its range is -2\ :sup:`W-1` to 2\ :sup:`W-1`, and the result is ``symsat_W`` of it, so both ends
++are limited to +-(2\ :sup:`W-1` - 1). A saturation of either component sets the flag, and the flag of the FFT word is
++passed on. The stage is a pipeline register of its own, and its paths keep at least 300 ps of setup slack at SS.
+ 
+ Bin buffer
+ ~~~~~~~~~~
+@@ -654,4 +655,5 @@
+ The change is made as an ECO on the frozen, signed-off database, and the outline, pins and macros stay where they are. It
+ is held in ``eco/bin_quant_rounding.patch``. ``make eco`` exports the committed tree, applies the patch to that copy and
+ builds the ECO from it, and the copy's RTL, model, unit bench and bin quantizer text then describe the rounding. You sign
+-off the result with ``signoff/ddc_eco.toml``. The rest of this specification describes the design before the change.
++off the result with ``signoff/ddc_eco.toml``. This copy of the specification is the patched one and describes the design
++with the change.
+diff -ruN a/model/ddc_arith.py b/model/ddc_arith.py
+--- a/model/ddc_arith.py	2026-12-24 15:21:00.000000000 +0000
++++ b/model/ddc_arith.py	2026-12-24 15:21:47.173824189 +0000
 @@ -187,14 +187,18 @@
  # Bin quantizer
  
@@ -28,9 +63,9 @@ diff -ru a/model/ddc_arith.py b/model/ddc_arith.py
  
  
  def pack_bin_word(re, im, flag, width):
-diff -ru a/rtl/bin_quant.sv b/rtl/bin_quant.sv
---- a/rtl/bin_quant.sv	2026-12-24 10:52:14.456611517 +0000
-+++ b/rtl/bin_quant.sv	2026-12-24 10:52:14.459314627 +0000
+diff -ruN a/rtl/bin_quant.sv b/rtl/bin_quant.sv
+--- a/rtl/bin_quant.sv	2026-12-24 15:21:00.000000000 +0000
++++ b/rtl/bin_quant.sv	2026-12-24 15:21:47.174216313 +0000
 @@ -15,25 +15,37 @@
    output logic [3:0][2*W:0]   out_word
  );
@@ -83,9 +118,9 @@ diff -ru a/rtl/bin_quant.sv b/rtl/bin_quant.sv
    end
  
    always_ff @(posedge clk) begin
-diff -ru a/tests/unit/bin_quant_tb.sv b/tests/unit/bin_quant_tb.sv
---- a/tests/unit/bin_quant_tb.sv	2026-12-24 10:52:14.479708700 +0000
-+++ b/tests/unit/bin_quant_tb.sv	2026-12-24 10:52:14.482213559 +0000
+diff -ruN a/tests/unit/bin_quant_tb.sv b/tests/unit/bin_quant_tb.sv
+--- a/tests/unit/bin_quant_tb.sv	2026-12-24 15:21:00.000000000 +0000
++++ b/tests/unit/bin_quant_tb.sv	2026-12-24 15:21:47.174491528 +0000
 @@ -44,10 +44,16 @@
    int    received = 0;
    int    mismatches = 0;
@@ -135,9 +170,9 @@ diff -ru a/tests/unit/bin_quant_tb.sv b/tests/unit/bin_quant_tb.sv
      if (mismatches == 0 && errors == 0 && received > 0) begin
        $display("PASS");
      end else begin
-diff -ru a/tests/unit/fft_vectors.py b/tests/unit/fft_vectors.py
---- a/tests/unit/fft_vectors.py	2026-12-24 10:52:14.491051672 +0000
-+++ b/tests/unit/fft_vectors.py	2026-12-24 10:52:14.493572640 +0000
+diff -ruN a/tests/unit/fft_vectors.py b/tests/unit/fft_vectors.py
+--- a/tests/unit/fft_vectors.py	2026-12-24 15:21:00.000000000 +0000
++++ b/tests/unit/fft_vectors.py	2026-12-24 15:21:47.174712472 +0000
 @@ -125,13 +125,16 @@
              fft_files["out_flag"].write(f"{pack(flag[lanes], 1):x}\n")
          lifted += write_quant(out_re, out_im, flag)
