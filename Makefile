@@ -119,6 +119,14 @@ picture: place
 	PICTURE_ODB=$(BUILD)/placed.odb PICTURE_TXT=$(BUILD)/placed_cells.txt $(OPENROAD) flow/picture.tcl
 	python3 scripts/layout_picture.py $(BUILD)/placed_cells.txt runs/layout_placed.png
 
+# Routing picture of the routed design, or of PICTURE_ODB, committed as runs/layout_routed.png
+PICTURE_ODB ?= $(BUILD)/final.odb
+.PHONY: picture-routed
+picture-routed: $(PICTURE_ODB)
+	@mkdir -p $(BUILD)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_TXT=$(BUILD)/routed_cells.txt PICTURE_WIRES=1 $(OPENROAD) flow/picture.tcl
+	python3 scripts/layout_picture.py --routed $(BUILD)/routed_cells.txt runs/layout_routed.png
+
 # Whole sign-off of the routed block and of its ECO, with the project's own checks of the targets that the command does
 # not measure
 .PHONY: signoff

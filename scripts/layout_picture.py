@@ -1,5 +1,5 @@
-# Layout picture with the cells coloured by unit
-# Usage: python3 scripts/layout_picture.py CELLS.txt PICTURE.png (CELLS.txt from flow/picture.tcl)
+# Layout picture with the cells coloured by unit, or of the routing
+# Usage: python3 scripts/layout_picture.py [--routed] CELLS.txt PICTURE.png (CELLS.txt from flow/picture.tcl)
 import struct
 import sys
 import zlib
@@ -24,6 +24,20 @@ OTHER = (170, 170, 170)
 MACRO = (60, 60, 60)
 TAP = (225, 225, 225)
 
+# Routed picture, with each layer's colour and the opacity of one wire across a pixel
+ROUTED_WIDTH = 800
+LAYERS = {
+    "M2": ((86, 180, 233), 0.08),
+    "M3": ((0, 158, 115), 0.08),
+    "M4": ((230, 159, 0), 0.15),
+    "M5": ((213, 94, 0), 0.35),
+    "M6": ((170, 60, 150), 0.6),
+    "M7": ((0, 90, 200), 0.9),
+}
+
+# Blur the dense lower layers into a wash, because single M2 and M3 wires are far below a pixel
+SMOOTHED = ("M2", "M3")
+
 
 def write_png(path, image):
     height, width, _ = image.shape
@@ -35,7 +49,92 @@ def write_png(path, image):
         stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
+def draw_routed(records, picture_path):
+    die = [float(value) for value in records[0][1:5]]
+    core = [float(value) for value in records[1][1:5]]
+    scale = ROUTED_WIDTH / (die[2] - die[0])
+    width = ROUTED_WIDTH
+    height = int(round((die[3] - die[1]) * scale))
+    image = numpy.full((height, width, 3), 255.0)
+
+    # Blend a colour into the picture with a per-pixel opacity
+    def blend(colour, alpha):
+        alpha = alpha[:, :, None]
+        image[:] = image * (1 - alpha) + numpy.array(colour, dtype=float) * alpha
+
+    # Pixel rows and columns of a box in um
+    def pixels(box):
+        x0 = int((box[0] - die[0]) * scale)
+        x1 = max(x0 + 1, int(round((box[2] - die[0]) * scale)))
+        y0 = int((box[1] - die[1]) * scale)
+        y1 = max(y0 + 1, int(round((box[3] - die[1]) * scale)))
+        return slice(max(0, height - y1), height - y0), slice(x0, x1)
+
+    # Shade the standard cells faintly
+    occupied = numpy.zeros((height, width))
+    macros = []
+    for record in records[2:]:
+        if record[0] in ("cell", "tap"):
+            occupied[pixels([float(value) for value in record[2:6]])] = 1
+        elif record[0] == "macro":
+            macros.append([float(value) for value in record[2:6]])
+    blend((200, 200, 200), occupied * 0.35)
+
+    # Fill the macros before the wires that cross them
+    for box in macros:
+        rows, columns = pixels(box)
+        image[rows, columns] = (235, 235, 235)
+
+    # Count the wires across each pixel, layer by layer, by sampling every segment at half a pixel
+    wires = {}
+    for record in records[2:]:
+        if record[0] == "wire" and record[1] in LAYERS:
+            wires.setdefault(record[1], []).append([float(value) for value in record[2:6]])
+    counts = {}
+    for layer, (colour, opacity) in LAYERS.items():
+        segments = numpy.array(wires.get(layer, []), dtype=float).reshape(-1, 4)
+        starts = (segments[:, 0:2] - die[0:2]) * scale
+        ends = (segments[:, 2:4] - die[0:2]) * scale
+        lengths = numpy.hypot(*(ends - starts).T)
+        samples = numpy.maximum(1, numpy.ceil(lengths / 0.5)).astype(int)
+        owner = numpy.repeat(numpy.arange(len(segments)), samples)
+        offset = numpy.arange(owner.size) - numpy.repeat(numpy.cumsum(samples) - samples, samples)
+        fraction = (offset + 0.5) / samples[owner]
+        points = starts[owner] + (ends[owner] - starts[owner]) * fraction[:, None]
+        weight = lengths[owner] / samples[owner]
+        columns = numpy.clip(points[:, 0].astype(int), 0, width - 1)
+        rows = numpy.clip(height - 1 - points[:, 1].astype(int), 0, height - 1)
+        count = numpy.zeros((height, width))
+        numpy.add.at(count, (rows, columns), weight)
+        counts[layer] = (len(segments), float(lengths.sum()) / scale)
+        if layer in SMOOTHED:
+            padded = numpy.pad(count, 1, mode="edge")
+            count = sum(padded[row:row + height, column:column + width] for row in range(3) for column in range(3)) / 9
+        blend(colour, 1 - (1 - opacity) ** count)
+
+    # Outline the macros, the core and the die
+    def outline(box, colour, thickness):
+        rows, columns = pixels(box)
+        image[rows.start:rows.start + thickness, columns] = colour
+        image[rows.stop - thickness:rows.stop, columns] = colour
+        image[rows, columns.start:columns.start + thickness] = colour
+        image[rows, columns.stop - thickness:columns.stop] = colour
+    for box in macros:
+        outline(box, (40, 40, 40), 2)
+    outline(core, (120, 120, 120), 1)
+    outline(die, (0, 0, 0), 2)
+
+    # Round the colours to steps of 16 to keep the file small
+    write_png(picture_path, (numpy.round(image / 16) * 16).clip(0, 255).astype(numpy.uint8))
+    for layer, (segments, length) in counts.items():
+        print("layout_picture: %s %d segments, %.0f um" % (layer, segments, length))
+    print("layout_picture: %d macros, %d x %d pixels, wrote %s" % (len(macros), width, height, picture_path))
+
+
 def main():
+    if sys.argv[1] == "--routed":
+        draw_routed([line.split() for line in open(sys.argv[2])], sys.argv[3])
+        return
     cells_path, picture_path = sys.argv[1], sys.argv[2]
     records = [line.split() for line in open(cells_path)]
     die = [float(value) for value in records[0][1:5]]
