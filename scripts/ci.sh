@@ -2,30 +2,91 @@
 # Landing checks of Claytonia-DDC
 set -u
 cd "$(dirname "$0")/.."
-threads="${THREADS:-4}"
 build=build/ddc
 scratch=build/ci
 mkdir -p "$scratch"
 passed=0
 failed=0
+ci_start=$(date +%s)
 
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@"; then
-    echo "--- $name: pass"
+# Split the cores between the flow and the function checks
+# The function checks run pinned to their own cores, because signoff sizes its pools by the cores it may use and
+# would otherwise start one process a core. CI_THREADS overrides the flow's share; the Makefile always passes
+# THREADS, so that variable cannot be used here.
+mapfile -t cpus < <(python3 -c 'import os; print("\n".join(str(cpu) for cpu in sorted(os.sched_getaffinity(0))))')
+check_cores=$(( ${#cpus[@]} * 2 / 5 ))
+[ "$check_cores" -ge 1 ] || check_cores=1
+check_cpus=$(IFS=,; echo "${cpus[*]: -$check_cores}")
+threads="${CI_THREADS:-$(( ${#cpus[@]} - check_cores - 1 ))}"
+[ "$threads" -ge 1 ] || threads=1
+echo "ci: ${#cpus[@]} cores, function checks on CPUs $check_cpus, flow with $threads threads"
+
+record() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    echo "--- $name: pass, $seconds s"
     passed=$((passed + 1))
   else
-    echo "--- $name: FAIL"
+    echo "--- $name: FAIL, $seconds s"
     failed=$((failed + 1))
   fi
 }
 
+step() {
+  local name=$1 start status
+  shift
+  echo "=== $name"
+  start=$(date +%s)
+  "$@"
+  status=$?
+  record "$name" "$status" $(( $(date +%s) - start ))
+}
+
+# Start a step in the background, its output to a log and its status and time to LOG.status
+background() {
+  local log=$1
+  shift
+  rm -f "$log" "$log.status"
+  (
+    start=$(date +%s)
+    taskset -c "$check_cpus" "$@" > "$log" 2>&1
+    status=$?
+    echo "$status $(( $(date +%s) - start ))" > "$log.status"
+    exit "$status"
+  ) &
+  background_pids+=($!)
+}
+
+# Wait for a background step and print its log
+# A step that stopped without writing its status fails.
+collect() {
+  local name=$1 pid=$2 log=$3 status seconds
+  wait "$pid"
+  echo "=== $name (in the background, log in $log)"
+  cat "$log" 2>/dev/null
+  if ! read -r status seconds 2>/dev/null < "$log.status"; then
+    echo "$name: stopped without a status"
+    status=1
+    seconds=$(( $(date +%s) - ci_start ))
+  fi
+  record "$name" "$status" "$seconds"
+}
+
+# Stop the background steps if CI itself is stopped
+background_pids=()
+stop_background() {
+  local pid
+  for pid in "${background_pids[@]}"; do
+    pkill -TERM -P "$pid" 2>/dev/null
+    kill "$pid" 2>/dev/null
+  done
+}
+trap stop_background EXIT
+
 # Tools
 need_tools() {
   local missing=0
-  for tool in openroad yosys verilator iverilog signoff python3 make sha256sum; do
+  for tool in openroad yosys verilator iverilog signoff python3 make sha256sum taskset; do
     if ! command -v "$tool" >/dev/null; then
       echo "missing tool: $tool"
       missing=1
@@ -38,15 +99,20 @@ step "tools" need_tools
 # Bin-buffer bank mapping, exhaustively
 step "bank conflicts" python3 model/check_banks.py
 
-# Lock, design, bench, coverage and mutants
-step "signoff lock,design,bench,coverage,mutants" \
+# Start the function checks and the four-state check beside the flow
+background "$scratch/signoff_functions.log" \
   signoff run signoff/ddc.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
-
-# No control output unknown after reset, in four-state simulation
-step "four-state check" bash tests/xcheck/run_xcheck.sh
+background "$scratch/four_state.log" bash tests/xcheck/run_xcheck.sh
 
 # Flow through global placement, with its own checks
 step "flow to global placement" make gplace THREADS="$threads"
+
+# Lock, design, bench, coverage and mutants
+collect "signoff lock,design,bench,coverage,mutants" "${background_pids[0]}" "$scratch/signoff_functions.log"
+
+# No control output unknown after reset, in four-state simulation
+collect "four-state check" "${background_pids[1]}" "$scratch/four_state.log"
+background_pids=()
 
 # Constraints and taps on the placed database
 step "signoff early" signoff run signoff/ddc.toml --early "$build/gplace.odb" --out build/signoff_early
@@ -102,5 +168,5 @@ step "check_targets" env CHECK_ODB="$build/gplace.odb" openroad -exit -no_init -
 step "check_targets rejects bad databases" env TARGETS_START="$build/gplace.odb" BUILD_DIR="$scratch" \
   bash tests/targets/run_negative.sh
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(( $(date +%s) - ci_start )) s"
 [ "$failed" -eq 0 ]
