@@ -11,13 +11,14 @@ ci_start=$(date +%s)
 
 # Split the cores between the flow and the function checks
 # The function checks run pinned to their own cores, because signoff sizes its pools by the cores it may use and
-# would otherwise start one process a core. CI_THREADS overrides the flow's share; the Makefile always passes
-# THREADS, so that variable cannot be used here.
+# would otherwise start one process a core. The flow keeps the pinned thread count of the recorded runs (4), because
+# placement at another thread count gives another result; more threads barely shortened global placement anyway.
+# CI_THREADS overrides it. The Makefile always passes THREADS, so that variable cannot be used here.
 mapfile -t cpus < <(python3 -c 'import os; print("\n".join(str(cpu) for cpu in sorted(os.sched_getaffinity(0))))')
 check_cores=$(( ${#cpus[@]} * 2 / 5 ))
 [ "$check_cores" -ge 1 ] || check_cores=1
 check_cpus=$(IFS=,; echo "${cpus[*]: -$check_cores}")
-threads="${CI_THREADS:-$(( ${#cpus[@]} - check_cores - 1 ))}"
+threads="${CI_THREADS:-4}"
 [ "$threads" -ge 1 ] || threads=1
 echo "ci: ${#cpus[@]} cores, function checks on CPUs $check_cpus, flow with $threads threads"
 
