@@ -1,5 +1,6 @@
 # Clock tree of claytonia_ddc
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/scan.tcl
 set_thread_count $threads
 read_db $build_dir/placed.odb
 set block [ord::get_db_block]
@@ -148,6 +149,39 @@ foreach name [dict keys $taken] {
   }
 }
 
+# Reorder the chains along the tree's leaves
+set leaf_changes_before 0
+set leaf_changes_after 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lassign [reorder_chain "scan_in\[$chain\]"] before after
+  incr leaf_changes_before $before
+  incr leaf_changes_after $after
+}
+puts "cts: shift paths between tree leaves, $leaf_changes_before before reordering and $leaf_changes_after after"
+
+# Delay the ring clock to the main clock's insertion
+# Scan shift runs both clocks from the tester in phase, and times hold on the paths between them. The ring tree is
+# about 215 ps shorter than the clk tree, so buffers at its root bring its mean arrival to the main clock's at SS.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ring_port [$block findBTerm ring_clk]
+set ring_box [$ring_port getBBox]
+set ring_x [ord::dbu_to_microns [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}]]
+set ring_y [expr {[ord::dbu_to_microns [$ring_box yMin]] - 4.0}]
+set ring_delay_buffers 0
+set ring_gap [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival ring_clk SS]}]
+puts [format "cts: ring_clk arrives %.1f ps before clk at SS" $ring_gap]
+while {$ring_gap > 12.0 && $ring_delay_buffers < 40} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$ring_port getNet] getName]] \
+    -buffer_name ring_clk_delay_$ring_delay_buffers -net_name ring_clk_delayed_$ring_delay_buffers \
+    -location [list $ring_x $ring_y]
+  incr ring_delay_buffers
+  estimate_parasitics -placement
+  set ring_gap [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival ring_clk SS]}]
+}
+puts [format "cts: %d ring clock delay buffers, ring_clk now %.1f ps before clk at SS and %.1f ps at FF" \
+  $ring_delay_buffers $ring_gap [expr {[mean_clock_arrival clk FF] - [mean_clock_arrival ring_clk FF]}]]
+
 # Legalize the tree buffers
 detailed_placement
 global_connect
@@ -178,8 +212,9 @@ say $report "before_repair_hold_wns_ff_ps [slack_ps FF min]"
 say $report "before_repair_hold_tns_ff_ps [tns_ps FF min]"
 
 # Repair setup at SS, then hold at both corners
-# The margin covers the hold that flat timing of the whole chip loses against the block alone.
-set hold_margin 10
+# The margin covers the 4 to 6 ps that flat timing of the whole chip loses against the block alone, and the 4 ps by
+# which extracted wires read hold worse than the estimates here.
+set hold_margin 15
 repair_timing -setup -setup_margin 15
 
 # Hold the macro inputs to 20 ps more
@@ -202,6 +237,10 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $count_before}]
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# Remove the buffers that only fed a scan input before the chains were reordered
+# This runs after the last repair command, because the resizer keeps pointers to the instances it has seen.
+puts "cts: [remove_idle_buffers] idle buffers removed"
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name $build_dir/cts_check.rpt
@@ -226,6 +265,9 @@ foreach inst [$block getInsts] {
   }
 }
 say $report "clock_buffers $clock_cells"
+say $report "ring_delay_buffers $ring_delay_buffers"
+say $report "shift_leaf_changes_before_reorder $leaf_changes_before"
+say $report "shift_leaf_changes_after_reorder $leaf_changes_after"
 close $report
 report_clock_skew -setup > $build_dir/cts_skew.rpt
 report_clock_skew -hold >> $build_dir/cts_skew.rpt

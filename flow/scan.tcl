@@ -149,22 +149,73 @@ proc synchronizer_first_stages {flops} {
   return $first
 }
 
-# Stitch the scan flops into chains by location
-# The flops are sorted by clock and then by x, and cut into groups balanced to one flop, so that at most one chain holds
-# both clocks. Within a chain each clock's flops climb the left half of their column and come back down the right half,
-# which leaves both ends near the south edge.
-proc column_order {entries} {
-  set middle [lindex [lindex [lsort -integer -index 1 $entries] [expr {[llength $entries] / 2}]] 1]
-  set left {}
-  set right {}
-  foreach entry $entries {
-    if {[lindex $entry 1] < $middle} {
-      lappend left $entry
-    } else {
-      lappend right $entry
+# Clock gate of a register, or "" for an ungated register
+proc clock_gate {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match CKINV* $master]} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+
+# Order the scan flops for stitching, by clock gate and location
+# A shift path between flops on different branches of the clock tree sees up to 300 ps of unshared clock path, whose
+# derates need hold buffers. The flops are therefore grouped by clock and clock gate, and a group wider than 40 um is
+# cut into 40 um columns. The groups follow one another by clock and then by the x of their centre, and each group is
+# crossed in a snake of 5 um columns.
+proc scan_order {flops} {
+  set group_width [ord::microns_to_dbu 40]
+  set column_width [ord::microns_to_dbu 5]
+  set groups {}
+  foreach entry $flops {
+    lassign $entry inst x y clock gate
+    dict lappend groups [list $clock $gate [expr {$x / $group_width}]] $entry
+  }
+  set keys {}
+  dict for {key members} $groups {
+    set sum 0
+    foreach entry $members {
+      incr sum [lindex $entry 1]
+    }
+    lappend keys [list $key [lindex $key 0] [expr {$sum / [llength $members]}]]
+  }
+  set order {}
+  foreach item [lsort -index 1 [lsort -integer -index 2 $keys]] {
+    set columns {}
+    foreach entry [dict get $groups [lindex $item 0]] {
+      dict lappend columns [expr {[lindex $entry 1] / $column_width}] $entry
+    }
+    set upward 1
+    foreach column [lsort -integer [dict keys $columns]] {
+      if {$upward} {
+        lappend order {*}[lsort -integer -index 2 [dict get $columns $column]]
+      } else {
+        lappend order {*}[lsort -integer -decreasing -index 2 [dict get $columns $column]]
+      }
+      set upward [expr {!$upward}]
     }
   }
-  return [concat [lsort -integer -index 2 $left] [lsort -integer -decreasing -index 2 $right]]
+  return $order
 }
 
 # Remove the ties that held the scan outputs low in the RTL
@@ -220,10 +271,11 @@ proc stitch_scan_chains {count scan_in scan_out lockup_master_name} {
   set flops {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend flops [list $inst {*}[$inst getLocation] [clock_root [$inst findITerm CLK]]]
+      set clock_pin [$inst findITerm CLK]
+      lappend flops [list $inst {*}[$inst getLocation] [clock_root $clock_pin] [clock_gate $clock_pin]]
     }
   }
-  set flops [lsort -index 3 [lsort -integer -index 1 $flops]]
+  set flops [scan_order $flops]
   set total [llength $flops]
   set first_stages [synchronizer_first_stages [lmap entry $flops {lindex $entry 0}]]
   puts "scan: $total flops, [dict size $first_stages] synchronizer first stages"
@@ -239,12 +291,7 @@ proc stitch_scan_chains {count scan_in scan_out lockup_master_name} {
     set group [lrange $flops $start [expr {$start + $size - 1}]]
     incr start $size
 
-    # Order the column clock by clock
-    set order {}
-    foreach clock [lsort -unique [lmap entry $group {lindex $entry 3}]] {
-      set part [lsearch -all -inline -exact -index 3 $group $clock]
-      lappend order {*}[lmap entry [column_order $part] {lindex $entry 0}]
-    }
+    set order [lmap entry $group {lindex $entry 0}]
 
     # Keep a synchronizer's first stage off the chain's end
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
@@ -302,4 +349,141 @@ proc stitch_scan_chains {count scan_in scan_out lockup_master_name} {
 
   puts "scan: stitched $count chains with $lockups lockup latches"
   return $report
+}
+
+# Scan element that a net feeds, through buffers: a flop's SI, a lockup latch's D, or "" at the scan output
+proc scan_successor {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+          return $inst
+        }
+        if {[string match DLL* $master] && [string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+          return $inst
+        }
+        if {[string match BUF* $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+# Flops and lockup latches of a chain, from its scan input port
+proc chain_elements {port_name} {
+  set net [port_net $port_name]
+  set elements {}
+  while {[set inst [scan_successor $net]] ne ""} {
+    if {[llength $elements] > 100000} {
+      error "scan: chain from $port_name does not end"
+    }
+    lappend elements $inst
+    set output [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]
+    set net [[$inst findITerm $output] getNet]
+  }
+  return $elements
+}
+
+# Reorder a chain's flops by clock gate and clock tree leaf
+# Runs of flops between lockup latches are reordered so that flops on one leaf of the tree follow one another, and
+# leaves of one clock gate stay together. Each run keeps its last flop, so lockup latches, the chain's end and the chain's
+# members stay as stitched. Returns the number of shift paths between leaves before and after.
+proc reorder_chain {port_name} {
+  set elements [chain_elements $port_name]
+  set runs {}
+  set run {}
+  foreach inst $elements {
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      lappend runs $run
+      set run {}
+    } else {
+      lappend run $inst
+    }
+  }
+  lappend runs $run
+  set before 0
+  set after 0
+  foreach run $runs {
+    if {[llength $run] < 3} continue
+    set last [lindex $run end]
+    set body [lrange $run 0 end-1]
+
+    # Mean place of each gate and each leaf in the run
+    set gate_sum {}
+    set leaf_sum {}
+    set index 0
+    foreach inst $body {
+      set clock_pin [$inst findITerm CLK]
+      set gate [clock_gate $clock_pin]
+      set leaf [[$clock_pin getNet] getName]
+      dict lappend gate_sum $gate $index
+      dict lappend leaf_sum $leaf $index
+      lappend keys($inst) $gate $leaf $index
+      incr index
+    }
+    set entries {}
+    foreach inst $body {
+      lassign $keys($inst) gate leaf index
+      set gate_places [dict get $gate_sum $gate]
+      set leaf_places [dict get $leaf_sum $leaf]
+      lappend entries [list $inst [expr {double([tcl::mathop::+ {*}$gate_places]) / [llength $gate_places]}] \
+        [expr {double([tcl::mathop::+ {*}$leaf_places]) / [llength $leaf_places]}] $index $leaf]
+    }
+    unset keys
+    set old_leaves [lmap entry $entries {lindex $entry 4}]
+    set entries [lsort -real -index 1 [lsort -real -index 2 [lsort -integer -index 3 $entries]]]
+    set new_leaves [lmap entry $entries {lindex $entry 4}]
+    set last_leaf [[[$last findITerm CLK] getNet] getName]
+    foreach leaves [list $old_leaves $new_leaves] count {before after} {
+      lappend leaves $last_leaf
+      for {set position 1} {$position < [llength $leaves]} {incr position} {
+        if {[lindex $leaves $position] ne [lindex $leaves $position-1]} {
+          incr $count
+        }
+      }
+    }
+
+    # Connect the new order, from the net that fed the run's first flop
+    set previous_net [[[lindex $run 0] findITerm SI] getNet]
+    foreach inst [concat [lmap entry $entries {lindex $entry 0}] [list $last]] {
+      set scan_data [$inst findITerm SI]
+      $scan_data disconnect
+      $scan_data connect $previous_net
+      set previous_net [[$inst findITerm QN] getNet]
+    }
+  }
+  return [list $before $after]
+}
+
+# Remove buffers left without loads, and their nets
+proc remove_idle_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
 }
