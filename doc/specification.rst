@@ -533,6 +533,46 @@ so ``FFT_WIDTH`` is 9. Widths 11 and 12 would also need the wider bin-buffer mac
 The FFT, IFFT and split are larger than the plan's estimates (22,000, 7,000 and 4,500 cells), mainly because each
 general complex product takes four Booth multipliers. The total is within 10% of the plan's 7,200 um2 of cells.
 
+Placed size
+~~~~~~~~~~~
+
+The statement of work estimates about 50,000 placed cells. At ``FFT_WIDTH`` 9, the lowest accepted width, the function
+alone synthesizes to about 53,900 cells, so the planned placed size is corrected to about 58,000 cells: the synthesized
+logic and flops, plus about 4,200 cells that scan, the clock tree, port and tie cells, timing repair and hold repair add.
+Nothing is padded and no function is cut. The table counts the frozen database by class (``scripts/cell_classes.tcl``,
+run ``route-chains``). Taps and fill are not counted as placed cells.
+
+.. list-table:: Placed cells by class (run ``route-chains``)
+   :header-rows: 1
+
+   * - class
+     - cells
+   * - logic (gates and inverters from synthesis, resized by repair)
+     - 43,042
+   * - flops (SDFH scan flops)
+     - 8,263
+   * - clock gates (ICGx1)
+     - 69
+   * - lockup latches
+     - 1
+   * - tie cells
+     - 731
+   * - port buffers
+     - 115
+   * - repair buffers (placement and routing repair)
+     - 1,561
+   * - clock buffers (tree and ring clock delay)
+     - 1,154
+   * - hold buffers
+     - 3,223
+   * - placed cells
+     - 58,159
+   * - taps (not counted above)
+     - 2,643
+
+Hold buffers are 5.5% of the placed cells. Most of them (1,711) delay the SRAM inputs, whose Liberty asks for about 50 ps
+of hold at every corner. The scan chains are ordered along the clock tree, so shift paths take 439 of them.
+
 Floorplan
 ---------
 
@@ -636,11 +676,18 @@ The clock tree is built from the east-edge pin. The SRAM clock pins are taken of
 to the register tree next to them, so that each macro is clocked with the flops that face it. The ``bb_`` and ``cr_`` flops
 at the east pins sit closest to the root, so that their insertion delay stays small against the 578 ps port budgets.
 
+The ``ring_clk`` tree is much smaller than the ``clk`` tree, and twelve buffers at its root delay it to the same mean
+insertion at SS (about 320 ps). In ``scan_shift`` both clocks come from the tester in phase, and the paths between them are
+timed for hold, so the equal insertion keeps them from needing hold buffers. In ``func`` the two clocks are asynchronous,
+and the delay only moves the ring's port budgets, which count from the mean arrival.
+
 Test
 ----
 
 Every flop is a scan flop (SDFH, whose inverted output makes the chains invert) in one of 12 chains on ``scan_in[11:0]`` and
-``scan_out[11:0]``, stitched by placement and balanced to within one flop. A DLLx1 lockup latch is placed wherever a chain
+``scan_out[11:0]``, stitched by placement and balanced to within one flop. The flops are ordered by clock, then by clock
+gate and place, and after the clock tree is built each chain is reordered so that flops on one leaf of the tree follow
+one another. Shift paths then share most of their clock path, and few of them need hold buffers. A DLLx1 lockup latch is placed wherever a chain
 passes from one clock to the other, and no chain ends on the first stage of a synchronizer. In ``scan_shift`` mode
 ``scan_en`` is 1 and both clocks run at 10 ns from the tester. Clock gates are held open by ``scan_en`` during shift.
 

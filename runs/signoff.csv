@@ -4,19 +4,19 @@ ddc,bench_loop_latency_cycles,10
 ddc,bench_out_samples_per_cycle,1
 ddc,bench_steady_end_ns,6220.44
 ddc,bench_steady_start_ns,246.364
-ddc,cell_area_um2,8498.06
+ddc,cell_area_um2,8251.73
 ddc,core_area_um2,16059.9
 ddc,die_area_um2,17203.9
 ddc,excepted_endpoints,128
 ddc,exceptions,10
-ddc,hold_slack_ns,0.006119
+ddc,hold_slack_ns,0.011121
 ddc,max_delays_ns,4.889
 ddc,period_ns,0.889
-ddc,power_mw,101.718
-ddc,setup_slack_ns,0.013195
+ddc,power_mw,101.306
+ddc,setup_slack_ns,0.01536
 ddc,synth_cells,53930
 ddc,timed_endpoints,34274
-ddc,wire_length_um,219016
+ddc,wire_length_um,227413
 ddc_eco,bench_cycles,7000
 ddc_eco,bench_loop_latency_cycles,10
 ddc_eco,bench_out_samples_per_cycle,1
