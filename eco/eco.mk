@@ -54,8 +54,15 @@ eco-synth: eco-source
 	$(call eco_stage,eco_synth,$(ECO_RTL) flow/synth.tcl $(COMMON),BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $(YOSYS) flow/synth.tcl,$(ECO_DIR)/synth.v)
 
 # Patch the routed database
+# The detailed router cannot go on after a pin without access point (DRT-1231). flow/eco.tcl then writes the pin's net
+# to eco_access_nets.txt and exits with status 3, and the stage runs again in a new process, at most three times.
+ECO_ATTEMPTS := 3
+ECO_PATCH_RUN = rm -f $(ECO_DIR)/eco_access_nets.txt && for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+  BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/eco.tcl; \
+  status=$$?; [ $$status -eq 3 ] || exit $$status; echo "eco: attempt $$attempt stopped on pins without access point"; \
+  done; exit 1
 eco-place: eco-synth
-	$(call eco_stage,eco,$(ECO_START) $(ECO_DIR)/synth.v flow/eco.tcl flow/scan.tcl $(SDC_FILES) $(COMMON),BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS) $(ECO_OPENROAD) flow/eco.tcl,$(ECO_DIR)/final.odb)
+	$(call eco_stage,eco,$(ECO_START) $(ECO_DIR)/synth.v flow/eco.tcl flow/scan.tcl $(SDC_FILES) $(COMMON),$(ECO_PATCH_RUN),$(ECO_DIR)/final.odb)
 
 eco-gds: eco-place
 	$(call eco_stage,eco_gds,$(ECO_DIR)/final.def flow/gds.py,klayout -b -r flow/gds.py -rd build_dir=$(ECO_DIR),$(ECO_DIR)/final.gds)
