@@ -620,7 +620,9 @@ set change_setup [worst_slack_ps [concat $quantizer_pins $added_pins] max]
 if {$change_setup ne "none" && $change_setup < 15} {
   repair_timing -setup -setup_margin 15
 }
-repair_timing -hold -hold_margin 10
+# Hold keeps the frozen flow's 15 ps margin. The added flops join chains two per chain, so some pairs take a place far
+# from them and their scan inputs see clock paths that the launching flop does not share.
+repair_timing -hold -hold_margin 15
 set repair_buffers 0
 foreach inst [$block getInsts] {
   if {![dict exists $before_repair $inst]} {
