@@ -128,7 +128,7 @@ picture-routed: $(PICTURE_ODB)
 	python3 scripts/layout_picture.py --routed $(BUILD)/routed_cells.txt runs/layout_routed.png
 
 # Whole sign-off of the routed block and of its ECO, with the project's own checks of the targets that the command does
-# not measure
+# not measure, and the views of both databases
 .PHONY: signoff
 signoff: gds
 	$(SIGNOFF) run signoff/ddc.toml --out build/signoff
@@ -142,6 +142,8 @@ signoff: gds
 	$(MAKE) check CHECK_ODB=$(dir $(BUILD))eco/final.odb CHECK_START=$(BUILD)/floorplan.odb
 	$(MAKE) targets CHECK_ODB_TARGETS=$(dir $(BUILD))eco/final.odb
 	$(MAKE) scan-sim SCAN_ODB=$(dir $(BUILD))eco/final.odb
+	$(MAKE) eco-xcheck
+	$(MAKE) views VIEWS_ODB=$(dir $(BUILD))eco/final.odb VIEWS_DIR=$(dir $(BUILD))eco/views
 
 # Hand-off views: LEF, Liberty and SPEF by corner, netlists, SDC by mode, pin order and GDS
 include flow/views.mk

@@ -235,6 +235,11 @@ Each check that the project writes was run once on an input that it must reject.
    * - floorplan and scan targets
      - ``scripts/check_floorplan.tcl``
      - a database with one bin-buffer macro moved 20 um west: the macro's band and keep-out fail; CI repeats this case
+   * - fixed outline
+     - ``scripts/check_floorplan.tcl``
+     - ``tests/floorplan/run_negative.sh`` widens the die by one site and lowers the core by one row:
+       ``FAIL  die (0.000, 0.000) to (164.700, 104.490)`` and ``FAIL  core ... to (162.486, 102.060)``; CI repeats this
+       case
    * - chain stitching
      - ``make check CHECK_CHAINS=1``
      - the globally placed database, before stitching: ``scan chains are stitched`` fails

@@ -28,7 +28,7 @@ define eco_stage
 	fi
 endef
 
-.PHONY: eco eco-source eco-synth eco-place eco-gds
+.PHONY: eco eco-source eco-synth eco-place eco-gds eco-xcheck
 
 eco: eco-gds
 
@@ -66,3 +66,7 @@ eco-place: eco-synth
 
 eco-gds: eco-place
 	$(call eco_stage,eco_gds,$(ECO_DIR)/final.def flow/gds.py,klayout -b -r flow/gds.py -rd build_dir=$(ECO_DIR),$(ECO_DIR)/final.gds)
+
+# Four-state check of the patched RTL
+eco-xcheck: eco-source
+	bash tests/xcheck/run_xcheck.sh $(ECO_RTL)

@@ -98,6 +98,36 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0 router violations; DRC and LVS pass
      - 61,985 / 8,547
      - rounding ECO
+   * - ``route-chains``
+     - 9
+     - GDS and whole sign-off (frozen database)
+     - +15.4
+     - 0
+     - +11.1 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 58,159 / 8,252
+     - hold buffers and hold margin
+   * - ``route-chains-nomacro``
+     - 9
+     - GDS; sign-off's parasitics, slack, clocks, corners and electrical checks
+     - +15.1
+     - 0
+     - +10.6 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - about 57,740 / not measured
+     - hold buffers and hold margin
+   * - ``cts-slvt``
+     - 9
+     - clock tree (SLVT clock buffers)
+     - +15.3
+     - 0
+     - +14.7 ps at FF, estimated
+     - not run
+     - not run
+     - not counted
+     - hold buffers and hold margin
 
 Records:
 
@@ -110,3 +140,5 @@ Records:
 - ``eco_rehearsal.rst``: the rounding ECO rehearsed on the first routed database (``eco-rehearsal``).
 - ``rtl_freeze.rst``: RTL freeze, with the outline.
 - ``eco.rst``: the rounding ECO on the frozen database, signed off as ``ddc_eco`` (``eco-grid``).
+- ``hold_closure.rst``: hold buffers split by cause and halved, hold margin at FF, the clock insertion delay
+  (``route-chains``, ``route-chains-nomacro``, ``cts-slvt``).

@@ -164,6 +164,10 @@ TCL
 }
 step "check_floorplan rejects a moved macro" moved_macro
 
+# The check must reject a changed outline
+step "check_floorplan rejects a changed outline" env OUTLINE_START="$build/gplace.odb" \
+  OUTLINE_FLOORPLAN="$build/floorplan.odb" BUILD_DIR="$scratch" bash tests/floorplan/run_negative.sh
+
 # SLVT share and bin_quant stage slack, and the same check on bad databases
 step "check_targets" env CHECK_ODB="$build/gplace.odb" openroad -exit -no_init -threads "$threads" scripts/check_targets.tcl
 step "check_targets rejects bad databases" env TARGETS_START="$build/gplace.odb" BUILD_DIR="$scratch" \
