@@ -22,17 +22,17 @@ ddc_eco,bench_loop_latency_cycles,10
 ddc_eco,bench_out_samples_per_cycle,1
 ddc_eco,bench_steady_end_ns,6220.44
 ddc_eco,bench_steady_start_ns,246.364
-ddc_eco,cell_area_um2,8546.49
+ddc_eco,cell_area_um2,8301.4
 ddc_eco,core_area_um2,16059.9
 ddc_eco,die_area_um2,17203.9
 ddc_eco,excepted_endpoints,128
 ddc_eco,exceptions,10
 ddc_eco,frozen_cells_moved_or_removed,126
-ddc_eco,hold_slack_ns,0.00474
+ddc_eco,hold_slack_ns,0.01001
 ddc_eco,max_delays_ns,4.889
 ddc_eco,period_ns,0.889
-ddc_eco,power_mw,101.858
-ddc_eco,setup_slack_ns,0.010628
+ddc_eco,power_mw,101.436
+ddc_eco,setup_slack_ns,0.014761
 ddc_eco,synth_cells,54099
 ddc_eco,timed_endpoints,34370
-ddc_eco,wire_length_um,222251
+ddc_eco,wire_length_um,230294
