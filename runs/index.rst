@@ -128,6 +128,16 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - not run
      - not counted
      - hold buffers and hold margin
+   * - ``eco-chains``
+     - 9
+     - ECO on the frozen ``route-chains``, GDS and whole sign-off
+     - +14.8
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 58,608 / 8,301
+     - rounding ECO with incremental routing
 
 Records:
 
@@ -142,3 +152,4 @@ Records:
 - ``eco.rst``: the rounding ECO on the frozen database, signed off as ``ddc_eco`` (``eco-grid``).
 - ``hold_closure.rst``: hold buffers split by cause and halved, hold margin at FF, the clock insertion delay
   (``route-chains``, ``route-chains-nomacro``, ``cts-slvt``).
+- ``eco_chains.rst``: the rounding ECO routed incrementally on the new frozen database (``eco-chains``).
