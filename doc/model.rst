@@ -86,9 +86,10 @@ Timing constants
 
 ``model/timing.py`` holds the constants that come from the RTL. ``SPLIT_START`` and ``L_OUT`` are set at integration from
 the measured unit latencies. The status constants give the edge at which a sticky bit first holds its event.
-``offset_clamped`` and the rotator's ``out_saturated`` are exact. The split and IFFT events have windows: if a capture edge
-falls inside one, the captured bit is unknown, and the model marks every ``ring_dout`` line that shows that status byte
-as care 0. Narrow the windows to the measured pipeline delays once the RTL is frozen.
+``offset_clamped``, the rotator's ``out_saturated`` and both ``fft_saturated`` events (a flagged bin word at read start
++ 7 + n, a saturation in X at + 9 + n) are exact. The IFFT's ``out_saturated`` events have a window, because the edge
+depends on the stage and position that saturates: if a capture edge falls inside it, the captured bit is unknown, and the
+model marks every ``ring_dout`` line that shows that status byte as care 0.
 
 Test cases
 ----------
