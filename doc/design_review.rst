@@ -56,8 +56,8 @@ finding; a run that does not exist yet is marked as planned.
      - medium
      - The late rounding change has no bits to round, and needs more slack than reserved.
      - bin_quant is its own stage with at least 300 ps of slack; placement and clock room at the FFT output.
-     - bin_quant slack in every run record (473 and 412 ps in ``place-w9``); ECO rehearsal on the first routed database
-       (planned)
+     - bin_quant slack in every run record (437.3 ps on the frozen database, 338.7 ps after the ECO, ``make targets`` in
+       run ``release-1.0``); ECO rehearsal on the first routed database (run ``eco-rehearsal``)
    * - DR-09
      - high
      - The bin-buffer channel cannot hold its logic; 64x28 macros do not fit the band.
@@ -73,13 +73,14 @@ finding; a run that does not exist yet is marked as planned.
      - medium
      - An allowance of 4,000 cells for scan, tree and repair is too small, so W would be chosen against the wrong total.
      - Allowance of 7,000 to 8,000 cells; W set against logic plus allowance.
-     - cell counts by unit (specification, Size) and by kind (run ``place-w9``); FFT_WIDTH set to 9; the tree and hold
-       repair added 8,669 cells (61,448 placed in ``route-w9``)
+     - cell counts by unit and by class (specification, Size); FFT_WIDTH set to 9; 53,930 cells from synthesis and
+       58,159 placed in run ``release-1.0``, 3,223 of them hold buffers after the chains were ordered along the clock tree
    * - DR-12
      - medium
      - About 45 mW in 0.016 mm2 with point feeds exceeds 3% of IR drop.
      - M7 straps and wide M8 and M9 straps, denser over the bin buffer; feeds over each bump's pad area.
-     - IR drop at the floorplan with macro powers, 1.97%; sign-off ir check at the workload's power: 7.65%, open
+     - IR drop at the floorplan with macro powers, 1.37% and 1.41%; sign-off ir check at the workload's power
+       (101.3 mW): 1.57% on VDD and 1.71% on VSS in run ``release-1.0``
 
 .. list-table:: Cases of the second review
    :header-rows: 1
@@ -106,7 +107,7 @@ finding; a run that does not exist yet is marked as planned.
    * - 2-4
      - The east output budget leaves no room for the clock insertion delay of the ``bb_`` flops.
      - A logic-free output stage E10 at the pins; the ``bb_`` flops get an early clock branch in the clock tree.
-     - sign-off on ``route-w9``: ``bb_`` output setup +115 ps at SS, port skew 36 ps
+     - sign-off on run ``release-1.0``: ``bb_`` output setup +120 ps at SS, port skew 41 ps (44 ps allowed)
    * - 2-5
      - An NCO limited to +-1 bin cannot follow the proportional term or a 20-bin initial frequency.
      - The NCO frequency is taken modulo 64 bins with wrap-around, formed at full width.

@@ -100,6 +100,93 @@ the pins, and no logic stands between those flops and the pins. Keep the wire fr
 Every input's minimum delay is 0. The constraints by mode are ``constraints/func.sdc`` and ``constraints/scan_shift.sdc``.
 Timing holds at SS (0.63 V, 100 C) with 5% on-chip variation, and hold also at FF.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Balance the chip's clock tree to the block's mean insertion delay. The figures are measured from each clock pin to the
+clock pins of the block's registers and macros, on the extracted layout with the 5% derates (earliest with the early
+derate, latest with the late one). They come from ``scripts/boundary_timing.tcl`` on run ``release-1.0``.
+
+.. list-table:: Insertion delay (ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean
+     - earliest
+     - latest
+   * - ``clk``
+     - SS
+     - 301.7
+     - 246.3
+     - 371.0
+   * - ``clk``
+     - FF
+     - 172.2
+     - 140.6
+     - 224.0
+   * - ``ring_clk``
+     - SS
+     - 321.3
+     - 298.2
+     - 344.6
+   * - ``ring_clk``
+     - FF
+     - 180.1
+     - 167.7
+     - 192.6
+
+The ``ring_clk`` tree is delayed at its root to the mean of ``clk``, so that both arrive together in ``scan_shift``. The
+spread of ``clk`` runs from an FFT twiddle register (earliest) to an IFFT output register at SS and an output-buffer SRAM
+at FF (latest), and it includes the derates, which widen it by about 10% of the insertion.
+
+Port timing
+~~~~~~~~~~~
+
+Each port is driven in the constraints by a BUFx4_ASAP7_75t_R, and each output loads 4 fF, except the ``bb_`` outputs at
+10 fF. Every port has a BUFx4 of its own inside the block. The worst slack at SS, against the budgets above and counted
+from the mean clock arrival, is given below for the frozen database (run ``release-1.0``). The ``cr_`` and ``bb_`` registers at the
+east pins arrive within 41 ps of the clk mean at SS (port skew in sign-off), against the 44 ps allowed.
+
+.. list-table:: Worst slack at the ports, func mode (ps)
+   :header-rows: 1
+
+   * - ports
+     - setup at SS
+     - hold at FF
+   * - ``adc_data`` inputs
+     - +276.2
+     - +26.3
+   * - ``cr_err``, ``cr_err_valid`` inputs
+     - +50.1
+     - +20.5
+   * - ``ring_din``, ``ring_shift``, ``ring_load`` inputs
+     - +2,008.5
+     - +18.8
+   * - ``scan_in`` inputs
+     - +295.7
+     - +15.3
+   * - ``bb_`` outputs
+     - +120.2
+     - +56.6
+   * - ``ring_dout`` outputs
+     - +2,334.3
+     - +46.5
+   * - ``scan_out`` outputs
+     - +311.4
+     - +64.9
+
+Power and supply
+----------------
+
+Sign-off counts 101.3 mW at SS for the sustained workload (one sample per cycle), 69.7 mW of it in the 14 macros. The
+macro figure is each fakeram view's own power plus the specification's 1.2 mW for each 64x21 macro and 2.5 mW for each
+64x64 macro, and the views are typical only, so the power and the drop are estimates. The static drop is 1.57% on VDD
+and 1.71% on VSS against 3% for each rail (run ``release-1.0``). The chip must feed the block at the bump pattern that the
+sign-off configuration lists under ``[power] sources``: VDD and VSS bumps on a 40 um checkerboard, each a 16 um pad over
+the M9 straps, fed at points on a 2 um grid under each pad. At the chip, the block's drop adds to the drop of the chip's
+own grid.
+
 Resets
 ------
 
@@ -117,12 +204,66 @@ shift the status out, and space loads at least seven ring cycles apart.
 Test
 ----
 
-All flops are in 12 scan chains (``scan_in[11:0]`` to ``scan_out[11:0]``), balanced to within one flop, with
-``scan_en`` at 1 in shift. Both clocks shift at 100 MHz. The chains invert (SDFH scan flops have an inverted output), so a
-pattern shifted in comes out inverted after an odd number of flops. The chain order is written by the flow at placement.
+All flops are in 12 scan chains (``scan_in[11:0]`` to ``scan_out[11:0]``), balanced to within one flop. In shift, hold
+``scan_en`` at 1, which also opens every clock gate, and run both clocks from the tester in phase at up to 100 MHz. The
+scan ports are timed at 40% of the 10 ns period. The chains invert (SDFH scan flops have an inverted output), so a pattern
+shifted in comes out inverted after an odd number of flops. The chain order is written by the flow at placement and
+reordered along the clock tree's leaves after the tree is built.
+
+.. list-table:: Scan chains (run ``release-1.0``, and after the ECO)
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops, frozen
+     - flops, after the ECO
+     - clocks
+     - lockup latches
+   * - 0 to 6
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 689 each
+     - 691 each
+     - ``clk``
+     - none
+   * - 7 to 10
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 688 each
+     - 690 each
+     - ``clk``
+     - none
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - 688 (569 on ``clk``, then 119 on ``ring_clk``)
+     - 690
+     - ``clk``, then ``ring_clk``
+     - one DLLx1, clocked by ``clk``, before the first ``ring_clk`` flop
+
+``make scan-sim`` shifts a pattern through every chain of a database in gate-level simulation and checks what comes out.
 
 Views
 -----
+
+Two databases are handed over: the frozen design and the same design after the rounding ECO. ``make signoff`` builds
+both from a clean checkout, signs both off, and writes and checks the views of both.
+
+.. list-table:: Databases
+   :header-rows: 1
+
+   * - database
+     - made by
+     - routed database
+     - views folder
+     - sign-off
+   * - frozen
+     - ``make gds``
+     - ``build/ddc/final.odb``
+     - ``build/ddc/views/``
+     - ``signoff/ddc.toml``
+   * - after the ECO
+     - ``make eco``
+     - ``build/eco/final.odb``
+     - ``build/eco/views/``
+     - ``signoff/ddc_eco.toml``
 
 The hand-off views are built from the routed database by ``make views``, each in its own OpenROAD session, and checked
 by ``scripts/check_views.py`` before the target ends. By default the views of ``build/ddc/final.odb`` are written to
@@ -199,3 +340,18 @@ netlist with its SPEF, not of the timing model.
 The check fails ``make views`` unless every view is present, every netlist port appears in the LEF, the pin order and
 each Liberty with the same direction, the supply pins are M9 straps with no M9 obstruction, each Liberty carries its
 corner's nominal voltage, and the clock-to-output of every ``bb_`` output falls from SS to TT to FF.
+
+Besides that check, each view rests on what sign-off judged on the same database. The GDS is the stream that passed DRC
+and LVS. The netlist is the one that passed equivalence against the RTL and the testbench in gate-level simulation. The
+SPEF is written with the extraction rules that sign-off's parasitics check uses, and the SDC views are the committed
+constraints that passed its constraint checks. The Liberty models and the LEF are checked only by ``check_views.py`` and
+were not compared with a flat timing run.
+
+What the ECO changes at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins. ``[frozen]`` in the ECO's sign-off finds no change of ports, pins, pin order or outline, and the 14
+macros stay where they are. The pin order and the LEF are therefore the same for both databases. The GDS, netlists, SPEF
+and Liberty models differ, because the ECO adds 575 cells, removes 126 and reroutes 914 nets inside the block, and the
+ECO's clock-to-output and setup arcs may move by a few ps. Take the Liberty, SPEF and netlist of the database that you
+integrate. The scan chains grow from 688 and 689 to 690 and 691 flops.

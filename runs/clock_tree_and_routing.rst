@@ -19,7 +19,7 @@ edge. The clock wires are estimated as M5 and routed on M5 to M7.
    setup_wns_ss_ps 15.2   hold_wns_ss_ps 14.0   hold_wns_ff_ps 9.6   hold_buffers 6547   clock_buffers 1111
 
 In the first run the registers' clk latencies spread from 281 to 366 ps at SS, and the registers of the rotator and
-tracking loop, which hold the cr_ and bb_ ports, sat 11 to 14 ps above the mean. Sign-off reads 36 ps of port skew.
+tracking loop, which hold the ``cr_`` and ``bb_`` ports, sat 11 to 14 ps above the mean. Sign-off reads 36 ps of port skew.
 
 Before the tree, hold missed at 2,922 endpoints by up to 85 ps at FF, and 5,963 buffers repaired them. Many of these
 endpoints are scan inputs (QN to SI of the next flop), where the 5% derates on 300 ps of unshared clock path outweigh

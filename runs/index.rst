@@ -138,6 +138,17 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0 router violations; DRC and LVS pass
      - 58,608 / 8,301
      - rounding ECO with incremental routing
+   * - ``release-1.0``
+     - 9
+     - ``make signoff`` from a clean clone: both databases to GDS, whole sign-off of ``ddc`` and ``ddc_eco``, checks,
+       views, then ``--release`` at both levels
+     - +15.4 / +14.8
+     - 0
+     - +11.1 / +10.0 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass at both levels
+     - 58,159 / 8,252 and 58,608 / 8,301
+     - release 1.0
 
 Records:
 
@@ -153,3 +164,5 @@ Records:
 - ``hold_closure.rst``: hold buffers split by cause and halved, hold margin at FF, the clock insertion delay
   (``route-chains``, ``route-chains-nomacro``, ``cts-slvt``).
 - ``eco_chains.rst``: the rounding ECO routed incrementally on the new frozen database (``eco-chains``).
+- ``ci_time.rst``: CI time from a clean clone, before and after the function checks ran beside the flow.
+- ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean clone of 44b4fb5 (``release-1.0``).
