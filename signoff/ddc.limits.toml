@@ -100,3 +100,19 @@ max = 12
 figure = "die_area_um2"
 min = 17198
 max = 17210
+
+# Standard-cell power at the sustained workload, SS: at least 10% below the 31.6 mW of release 1.0
+# The macros' share is the views' estimate, which charges every clock edge, so the total is reported and not bounded.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.4
+
+# Timing margins held since release 1.0: setup at SS and hold at FF, worst over both modes
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
