@@ -64,27 +64,77 @@ module fft_commutator #(
   assign out_valid = active && elapsed >= 6'(DEPTH);
   assign out_time = 5'(elapsed - 6'(DEPTH));
 
+  // run the write pointer of the circular lines
+  // Lines of four words or more are a circular buffer of DEPTH-1 words and an output register, so that a buffer word is
+  // clocked once in DEPTH-1 shifts. Shorter lines shift.
+  localparam int SLOTS = DEPTH - 1;
+  localparam int POINTER_WIDTH = $clog2(SLOTS);
+
+  if (DEPTH >= 4) begin : g_pointer
+    logic [POINTER_WIDTH-1:0] pointer;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pointer <= '0;
+      end else if (active) begin
+        pointer <= pointer == POINTER_WIDTH'(SLOTS - 1) ? '0 : pointer + POINTER_WIDTH'(1);
+      end
+    end
+  end
+
   // swap the lane bit with time bit STEP through two delay lines a pair
   for (genvar lane = 0; lane < 4; lane++) begin : g_pair
     if ((lane & PARTNER) == 0) begin : g_lower
       localparam int UPPER = lane + PARTNER;
 
-      logic [DEPTH-1:0][WORD-1:0] lead;
-      logic [DEPTH-1:0][WORD-1:0] lag;
+      logic [WORD-1:0] lead_out;
+      logic [WORD-1:0] lag_in;
+      logic [WORD-1:0] lag_out;
 
-      always_ff @(posedge clk) begin
-        if (active) begin
-          lead[0] <= in_word[UPPER];
-          lag[0] <= exchange ? lead[DEPTH-1] : in_word[lane];
-          for (int i = 1; i < DEPTH; i++) begin
-            lead[i] <= lead[i-1];
-            lag[i] <= lag[i-1];
+      assign lag_in = exchange ? lead_out : in_word[lane];
+
+      if (DEPTH < 4) begin : g_shift
+        logic [DEPTH-1:0][WORD-1:0] lead;
+        logic [DEPTH-1:0][WORD-1:0] lag;
+
+        always_ff @(posedge clk) begin
+          if (active) begin
+            lead[0] <= in_word[UPPER];
+            lag[0] <= lag_in;
+            for (int i = 1; i < DEPTH; i++) begin
+              lead[i] <= lead[i-1];
+              lag[i] <= lag[i-1];
+            end
+          end
+        end
+
+        assign lead_out = lead[DEPTH-1];
+        assign lag_out = lag[DEPTH-1];
+      end else begin : g_circular
+        logic [SLOTS-1:0][WORD-1:0] lead;
+        logic [SLOTS-1:0][WORD-1:0] lag;
+
+        // write each buffer word under its own enable
+        for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+          always_ff @(posedge clk) begin
+            if (active && g_pointer.pointer == POINTER_WIDTH'(slot)) begin
+              lead[slot] <= in_word[UPPER];
+              lag[slot] <= lag_in;
+            end
+          end
+        end
+
+        // move the oldest word to the output register
+        always_ff @(posedge clk) begin
+          if (active) begin
+            lead_out <= lead[g_pointer.pointer];
+            lag_out <= lag[g_pointer.pointer];
           end
         end
       end
 
-      assign out_word[lane] = lag[DEPTH-1];
-      assign out_word[UPPER] = exchange ? in_word[lane] : lead[DEPTH-1];
+      assign out_word[lane] = lag_out;
+      assign out_word[UPPER] = exchange ? in_word[lane] : lead_out;
     end
   end
 

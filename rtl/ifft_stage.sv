@@ -57,39 +57,91 @@ module ifft_stage #(
   end else begin : g_commutator
     localparam int SWAP_BIT = $clog2(DELAY);
 
-    logic [DELAY-1:0][W-1:0] bottom_line_re;
-    logic [DELAY-1:0][W-1:0] bottom_line_im;
-    logic [DELAY-1:0][W-1:0] top_line_re;
-    logic [DELAY-1:0][W-1:0] top_line_im;
+    logic [W-1:0] bottom_delayed_re;
+    logic [W-1:0] bottom_delayed_im;
+    logic [W-1:0] top_delayed_re;
+    logic [W-1:0] top_delayed_im;
     logic [W-1:0] switched_top_re;
     logic [W-1:0] switched_top_im;
     logic swap;
 
     assign load = active && phase >= 6'(DELAY);
     assign swap = phase[SWAP_BIT];
-    assign switched_top_re = swap ? bottom_line_re[DELAY-1] : in_re[0];
-    assign switched_top_im = swap ? bottom_line_im[DELAY-1] : in_im[0];
-    assign bottom_re = swap ? in_re[0] : bottom_line_re[DELAY-1];
-    assign bottom_im = swap ? in_im[0] : bottom_line_im[DELAY-1];
-    assign top_re = top_line_re[DELAY-1];
-    assign top_im = top_line_im[DELAY-1];
+    assign switched_top_re = swap ? bottom_delayed_re : in_re[0];
+    assign switched_top_im = swap ? bottom_delayed_im : in_im[0];
+    assign bottom_re = swap ? in_re[0] : bottom_delayed_re;
+    assign bottom_im = swap ? in_im[0] : bottom_delayed_im;
+    assign top_re = top_delayed_re;
+    assign top_im = top_delayed_im;
 
     if (DELAY == 1) begin : g_single
       always_ff @(posedge clk) begin
         if (active) begin
-          bottom_line_re <= in_re[1];
-          bottom_line_im <= in_im[1];
-          top_line_re <= switched_top_re;
-          top_line_im <= switched_top_im;
+          bottom_delayed_re <= in_re[1];
+          bottom_delayed_im <= in_im[1];
+          top_delayed_re <= switched_top_re;
+          top_delayed_im <= switched_top_im;
         end
       end
-    end else begin : g_shift
+    end else if (DELAY < 4) begin : g_shift
+      logic [DELAY-1:0][W-1:0] bottom_line_re;
+      logic [DELAY-1:0][W-1:0] bottom_line_im;
+      logic [DELAY-1:0][W-1:0] top_line_re;
+      logic [DELAY-1:0][W-1:0] top_line_im;
+
       always_ff @(posedge clk) begin
         if (active) begin
           bottom_line_re <= {bottom_line_re[DELAY-2:0], in_re[1]};
           bottom_line_im <= {bottom_line_im[DELAY-2:0], in_im[1]};
           top_line_re <= {top_line_re[DELAY-2:0], switched_top_re};
           top_line_im <= {top_line_im[DELAY-2:0], switched_top_im};
+        end
+      end
+
+      assign bottom_delayed_re = bottom_line_re[DELAY-1];
+      assign bottom_delayed_im = bottom_line_im[DELAY-1];
+      assign top_delayed_re = top_line_re[DELAY-1];
+      assign top_delayed_im = top_line_im[DELAY-1];
+    end else begin : g_circular
+      // Lines of four words or more are a circular buffer of DELAY-1 words and an output register, so that a buffer word
+      // is clocked once in DELAY-1 shifts.
+      localparam int SLOTS = DELAY - 1;
+      localparam int POINTER_WIDTH = $clog2(SLOTS);
+
+      logic [POINTER_WIDTH-1:0] pointer;
+      logic [SLOTS-1:0][W-1:0] bottom_line_re;
+      logic [SLOTS-1:0][W-1:0] bottom_line_im;
+      logic [SLOTS-1:0][W-1:0] top_line_re;
+      logic [SLOTS-1:0][W-1:0] top_line_im;
+
+      // Advance the write pointer
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          pointer <= '0;
+        end else if (active) begin
+          pointer <= pointer == POINTER_WIDTH'(SLOTS - 1) ? '0 : pointer + POINTER_WIDTH'(1);
+        end
+      end
+
+      // Write each buffer word under its own enable
+      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        always_ff @(posedge clk) begin
+          if (active && pointer == POINTER_WIDTH'(slot)) begin
+            bottom_line_re[slot] <= in_re[1];
+            bottom_line_im[slot] <= in_im[1];
+            top_line_re[slot] <= switched_top_re;
+            top_line_im[slot] <= switched_top_im;
+          end
+        end
+      end
+
+      // Move the oldest word to the output registers
+      always_ff @(posedge clk) begin
+        if (active) begin
+          bottom_delayed_re <= bottom_line_re[pointer];
+          bottom_delayed_im <= bottom_line_im[pointer];
+          top_delayed_re <= top_line_re[pointer];
+          top_delayed_im <= top_line_im[pointer];
         end
       end
     end
