@@ -144,6 +144,44 @@ foreach keepout $soft {
 }
 verdict $found "bin-buffer channel is reserved by a soft blockage"
 
+# Macro clocks free of clock gates
+# Each macro clock pin must reach the clk port through buffers and inverters only, since the tree script hangs it on
+# a register leaf and a gate there would add its delay and slew to every macro input's hold.
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    set path "unconnected"
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set port ""
+      foreach bterm [$net getBTerms] {
+        set port [$bterm getName]
+      }
+      if {$port ne ""} {
+        set path "port $port"
+        break
+      }
+      set driver ""
+      foreach driver_pin [$net getITerms] {
+        if {[$driver_pin isOutputSignal]} {
+          set driver [$driver_pin getInst]
+        }
+      }
+      if {$driver eq ""} {
+        set path "no driver on [plain [$net getName]]"
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        set path "$master [plain [$driver getName]]"
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    verdict [expr {$path eq "port clk"}] "[plain [$inst getName]]/[[$iterm getMTerm] getName] clock traced to $path (port clk through buffers wanted)"
+  }
+}
+
 # Pin sides by prefix
 set mid_y [expr {$core_lly + $core_height / 2.0}]
 set side_rules {
