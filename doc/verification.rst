@@ -262,6 +262,59 @@ Each check that the project writes was run once on an input that it must reject.
      - a corrupted expected line or a missing vector folder (FFT, bin quantizer, loop, NCO), or deliberate faults in a
        scratch copy of the unit (buffers, split, IFFT, ring): FAIL in each case
 
+Mutants
+-------
+
+Sign-off's mutants check plays every run on mutants of the RTL drawn with its default seed. In the last run the runs
+caught all 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. The tool proved six more
+equivalent and replaced them, among them the quarter-turn output register of the split lane loaded in every cycle.
+Two mutants survive, and neither can change an output at the nominal clock periods, so no case can catch them. Their
+numbers move from run to run with the count of mutants that the tool proves equivalent (96 and 103 in another run
+on the same sources), so the place in the RTL identifies a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - answer
+   * - 97
+     - ``rtl/fft_twiddle8.sv:239``, ``product_valid`` stuck at 1 as the enable of ``out_re`` in lanes 2 and 3 of the
+       last twiddle stage (``u_fft.u_twiddle3``)
+     - equivalent, because the stage's output is invalid and the commutator after it is idle whenever the register
+       differs
+   * - 105
+     - ``rtl/ring_registers.sv:87``, ``load_taken`` stuck at 1 as the enable of ``shadow_control``
+     - equivalent at the nominal clocks, because the clk domain captures the shadows before the next ring edge
+
+In the last twiddle stage the operands and ``product_time`` load with ``in_valid``, and ``product_valid`` is ``in_valid``
+one edge later. A reload of ``out_re`` after a valid product therefore writes the same word again. The mutant differs
+from the RTL only after a reset edge that meets a valid input word: the operands load, ``product_valid`` is cleared,
+and the mutant's ``out_re`` takes a word that the RTL never writes. That word stays until the next valid product
+overwrites it. Until then ``out_valid`` is 0, and the depth-1 commutator that follows, the only reader of ``out_re``,
+is idle, because the same reset cleared its busy flag and only a valid word at time 0 starts it again.
+
+With mutant 105, ``shadow_control`` follows R0 at every ring edge instead of holding the value of the last taken load.
+The clk domain reads the shadows only at its capture edge, the third clk edge after the ring edge of the load and so at
+most 2.67 ns later (3.56 ns if a synchronizer resolves one edge late). R0 can change first at the next ring edge, 5 ns
+after the load. A request that arrives while the clk side takes a new reference is dropped rather than delayed, so no
+capture comes later. The mutant shows only when three clk periods exceed one ring period, that is with ``clk`` slower
+than 1.67 ns, which neither the specification nor the bench allows. The ``+case=ring`` run already shifts in the ring
+cycle after a load and loads again before the status returns.
+
+Both answers were checked on scratch copies of the RTL with the mutation applied:
+
+- Each copy passes all eleven runs.
+- A differential bench ran each copy beside the RTL for 2,000,000 clk cycles with four seeds, with loads on 8% of the
+  ring edges, shifts on 50%, and resets of either domain at random points. No output differed, while the mutated
+  register differed from the RTL in 287,600 to 288,300 ring cycles (105) and 63,200 to 66,700 clk cycles (97, none of
+  them with the twiddle output valid or the commutator active). With ``clk`` at 1.68 ns the same bench sees mutant 105
+  on the ``bb_`` outputs and on ``ring_dout``, and at 1.60 ns it does not.
+- ABC's ``pdr`` proves that the last twiddle stage and its commutator, with and without mutant 97 side by side, every
+  input free and a start of zeros, give the same commutator outputs in every cycle (94 s). With the enable taken from
+  ``in_valid`` instead, the same miter fails in frame 5.
+
 Limits
 ------
 
@@ -269,20 +322,3 @@ Limits
 cases assume the timing constants of the model, so a change to ``SPLIT_START`` or ``L_OUT`` requires new cases. The
 coincident edges of the two clocks (every 889 ring cycles, from ring edge 53) are kept free of ring loads and resets, so no
 run depends on the order of two simultaneous edges.
-
-Three mutants of the RTL are argued to change no output, so no run can catch them. The argument was made by reading
-the RTL; no proof was run, since the sign-off tool's own proof does not finish on a design of this size.
-
-- The quarter-turn output register of the split lane loaded in every cycle, rather than only with the third pipeline
-  valid. It then follows the split result and the block's quarter in idle cycles as well. The IFFT's first stage takes
-  its input only in the 32 cycles that start with the first valid word, and the register is loaded in the same way
-  in the cycle before each of them, so the IFFT sees the same words.
-- The shadow registers of the ring copied from R0 to R4 on every ring edge, rather than only on a taken load. The clk
-  domain reads the shadows only at its capture edge, which is the third clk edge after the ring edge of the load, at
-  most 2.67 ns later and so before the next ring edge. A request that arrives while the clk side takes a new
-  reference is never captured, so no capture comes later. The mutant would show with a clk period above about
-  1.67 ns, which the bench does not run.
-- The output register of the FFT's last twiddle stage loaded in every cycle, rather than only with a valid product. Its
-  only reader is the last delay commutator (depth 1), which takes input for the 32 valid cycles and one drain cycle of
-  each block. The word taken in the drain cycle is never passed on, and the next block refills the commutator from
-  valid data.
