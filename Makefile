@@ -103,6 +103,12 @@ SCAN_ODB ?= $(BUILD)/placed.odb
 scan-sim:
 	bash scripts/scan_shift_sim.sh --odb $(SCAN_ODB)
 
+# Power of the clock-tree database on the sustained workload, or of POWER_ODB
+POWER_ODB ?= $(BUILD)/cts.odb
+.PHONY: power
+power:
+	bash scripts/power_estimate.sh --odb $(POWER_ODB)
+
 # Constraints and taps on the placed database
 signoff-early:
 	$(SIGNOFF) run signoff/ddc.toml --early $(CHECK_ODB) --out build/signoff_early
