@@ -94,12 +94,39 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins taken off the clock"
 
 # Build the trees
-# Both clocks enter at their ports, clk at the east edge and ring_clk at the north edge.
+# Both clocks enter at their ports, clk at the east edge and ring_clk at the north edge. Leaves take up to 30 registers
+# within 25 um, which left 175 leaf buffers where the builder's own clustering by buffer load gave 535, and 1.3 mW
+# less clock power in the placement estimate. Leaves that are then too slow are sized or split below.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 25 \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# Hang each macro clock pin on the nearest ungated leaf of its tree
+# Give a macro a leaf buffer of its own beside a register leaf
+# The buffer takes its clock from the register leaf's parent, so the macro is clocked at the leaf's level. With the
+# macro pins on the register leaf itself, their load and wire slowed the slew of that leaf's registers to 59 ps at TT.
+proc add_macro_leaf {index leaf_net pin_x pin_y} {
+  set block [ord::get_db_block]
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  lassign [$leaf_driver getLocation] driver_x driver_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  set step [ord::microns_to_dbu 3]
+  set x [expr {$driver_x < $pin_x ? $pin_x - $step : $pin_x + $step}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Hang each macro clock pin beside the nearest ungated leaf of its tree
 set leaves {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -112,6 +139,7 @@ foreach inst [$block getInsts] {
   lappend leaves [list $root $x $y $net]
 }
 set taken {}
+set macro_leaves {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
   set pin [$iterm getBBox]
@@ -132,21 +160,14 @@ foreach entry $macro_clocks {
   if {$best eq ""} {
     error "cts: no register of $root near [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  dict set taken [$best getName] [$iterm getInst]
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
-}
-
-# Upsize the leaf drivers that took a macro
-# The macro pin and its longer wire slowed the clock slew on such a leaf past the 60 ps allowed at TT.
-set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-foreach name [dict keys $taken] {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] swapMaster $strong_buffer
-    }
+  set macro [$iterm getInst]
+  if {![dict exists $macro_leaves $macro]} {
+    dict set macro_leaves $macro [add_macro_leaf [dict size $macro_leaves] $best $pin_x $pin_y]
   }
+  $iterm connect [dict get $macro_leaves $macro]
+  dict set taken [$best getName] $macro
+  puts [format "cts: %s/%s beside %s, %.1f um away" [$macro getName] [[$iterm getMTerm] getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # Reorder the chains along the tree's leaves
@@ -181,6 +202,198 @@ while {$ring_gap > 12.0 && $ring_delay_buffers < 40} {
 }
 puts [format "cts: %d ring clock delay buffers, ring_clk now %.1f ps before clk at SS and %.1f ps at FF" \
   $ring_delay_buffers $ring_gap [expr {[mean_clock_arrival clk FF] - [mean_clock_arrival ring_clk FF]}]]
+
+# Raise late port registers in their tree
+# The port budgets count from the mean clock arrival, and a port register may arrive at most 44 ps from it. Port
+# registers behind a clock gate, or at the far end of a trunk, came up to 65 ps late in the placement estimate. Each
+# one more than 15 ps late moves to its leaf driver's input net, never past a clock gate, while that brings it nearer
+# the mean.
+proc is_register {inst} {
+  return [string match *DF* [[$inst getMaster] getName]]
+}
+proc registers_after {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_after [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc registers_before {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[registers_before [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getNet] eq "NULL"} continue
+  if {[string match adc_* $name] || [string match cr_* $name]} {
+    set found [registers_after [$bterm getNet] 6]
+  } elseif {[string match bb_* $name]} {
+    set found [registers_before [$bterm getNet] 6]
+  } else {
+    continue
+  }
+  foreach inst $found {
+    dict set port_registers $inst 1
+  }
+}
+puts "cts: [dict size $port_registers] port registers on clk"
+set clock_pins {}
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $port_registers $inst]} {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        dict set clock_pins $inst $pin
+      }
+    }
+  }
+}
+set clock_mean [mean_clock_arrival clk SS]
+set raised 0
+set waiting [dict keys $port_registers]
+for {set round 0} {$round < 3 && [llength $waiting]} {incr round} {
+  set moved {}
+  foreach inst $waiting {
+    set late [expr {[get_property [dict get $clock_pins $inst] arrival_max_rise] - $clock_mean}]
+    if {$late <= 15.0} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    lappend moved [list $inst $leaf $late]
+  }
+  estimate_parasitics -placement
+
+  # Put back each move that did not bring its register nearer the mean
+  set waiting {}
+  foreach move $moved {
+    lassign $move inst leaf late
+    set now [expr {[get_property [dict get $clock_pins $inst] arrival_max_rise] - $clock_mean}]
+    if {abs($now) >= abs($late)} {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+    } else {
+      incr raised
+      lappend waiting $inst
+      puts [format "cts: %s raised from %s, %.1f ps late, now %.1f" [string map {\\ ""} [$inst getName]] \
+        [$leaf getName] $late $now]
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $raised port register moves up the tree"
+
+# Size the tree's drivers by their load
+# Each clock buffer whose sinks see more than 55 ps of slew at SS takes the next larger size, up to BUFx16f, so that
+# the slew stays 5 ps or more inside the 60 ps that the specification allows at TT, which reads below SS. A leaf that
+# is still slow at BUFx16f spans too much wire, so it is cut in two along its longer side, the half away from the
+# driver moves to a new buffer on the same parent net, and both halves start again from BUFx8.
+proc split_leaf {driver index} {
+  set block [ord::get_db_block]
+  set leaf [[$driver findITerm Y] getNet]
+  set driver_location [$driver getLocation]
+  set sinks {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  if {[lindex $driver_location [expr {$axis - 1}]] <= [lindex [lindex $sorted $half] $axis]} {
+    set far [lrange $sorted $half end]
+  } else {
+    set far [lrange $sorted 0 [expr {$half - 1}]]
+  }
+  set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  $driver swapMaster $leaf_buffer
+  set buffer [odb::dbInst_create $block $leaf_buffer clkbuf_split_$index]
+  set net [odb::dbNet_create $block clknet_split_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set upsized 0
+set splits 0
+for {set round 0} {$round < 16} {incr round} {
+  set changed 0
+  foreach cell [get_cells -quiet {clkbuf_* delaybuf_*}] {
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set worst 0.0
+    set loads 0
+    foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $sink slew_max])}]
+      incr loads
+    }
+    if {$worst <= 55.0} continue
+    set size [lsearch $clock_sizes [get_property $cell ref_name]]
+    if {$size < 0} continue
+    if {$size < [llength $clock_sizes] - 1} {
+      replace_cell $cell [lindex $clock_sizes [expr {$size + 1}]]
+      incr upsized
+      incr changed
+    } elseif {$loads >= 2} {
+      split_leaf [sta::sta_to_db_inst $cell] $splits
+      incr splits
+      incr changed
+    }
+  }
+  estimate_parasitics -placement
+  if {!$changed} break
+}
+puts "cts: $upsized clock buffers upsized and $splits leaves split for slew"
 
 # Legalize the tree buffers
 detailed_placement
@@ -218,8 +431,7 @@ set hold_margin 15
 repair_timing -setup -setup_margin 15
 
 # Hold the macro inputs to 20 ps more
-# Their clock leaves carry the macro pin load, and after routing extraction read their hold about 18 ps worse than the
-# placement estimate. The extra uncertainty lasts until the constraints are read again.
+# Extraction after routing read the hold of the macro inputs about 18 ps worse than the placement estimate. The extra uncertainty lasts until the constraints are read again.
 foreach pin [get_pins -of_objects [get_cells *u_macro]] {
   if {[get_property $pin lib_pin_name] in {clk rclk wclk}} {
     set_clock_uncertainty -hold 28 $pin
