@@ -157,13 +157,13 @@ The FFT computes ``Z[k] = sum_j z[j] exp(-2 pi i j k / 128) / 128`` by the radix
 below. The model implements this graph directly on arrays; the RTL implements it as a four-lane pipeline with delay
 commutators. Both must give identical bits, so the order of every rounding is part of this specification.
 
-The commutators delay words by 16, 8, 4, 2 and 1 cycles, through two delay lines for each pair of lanes. A line of N words,
-with N of 4 or more, is built as a circular buffer of N - 1 words followed by an output register, and the lines of one
-commutator share a write pointer. In every cycle in which the line shifts, the output register takes the oldest word,
-which is the one at the pointer, the line's input is written in its place, and the pointer advances modulo N - 1. A word
-thus leaves exactly N shifts after it entered, as from a shift register. Each buffer word is written once in N - 1 shifts
-under a clock gate of its own, so that only the output register is clocked in every shift. Lines of 2 words and 1 word
-are shift registers.
+The commutators delay words by 16, 8, 4, 2 and 1 cycles, through two delay lines for each pair of lanes. A line of 16
+words is built as a circular buffer of 15 words followed by an output register, and the lines of one commutator share a
+write pointer. In every cycle in which the line shifts, the output register takes the oldest word, which is the one at
+the pointer, the line's input is written in its place, and the pointer advances modulo 15. A word thus leaves exactly
+16 shifts after it entered, as from a shift register. Each buffer word is written once in 15 shifts under a clock gate
+of its own, so that only the output register is clocked in every shift. Shorter lines are shift registers, because
+their read multiplexers would have taken more cell area than the fixed outline leaves at 52% starting utilization.
 
 The graph works on an array ``a[0..127]``, initially ``a[j] = z[j]``. A radix-2\ :sup:`2` pass of length L = 4M is applied to
 each aligned sub-array of length L:
@@ -253,8 +253,8 @@ all; the trivial rotation is ``+i`` (the imaginary part becomes the real part, t
 part); coefficients are ``conj(C_L[m])``; every butterfly output and every product is ``symsat_W``, and each saturation event
 sets the status bit ``out_saturated``. After the graph ``a[p]`` holds ``y[bitrev6(p)]``.
 
-The RTL runs the graph on two lanes. Its delay commutators delay words by 16, 8, 4, 2 and 1 cycles, and the lines of 4
-words or more are circular buffers with an output register, built as in the FFT.
+The RTL runs the graph on two lanes. Its delay commutators delay words by 16, 8, 4, 2 and 1 cycles, and the lines of 16
+words are circular buffers with an output register, built as in the FFT.
 
 For W = 10 the output buffer stores ``y`` as it is. For W > 10 it stores ``symsat_10((y + 2^(W-11)) >>> (W-10))``, for W = 9
 it stores ``y << 1``.

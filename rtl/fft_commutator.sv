@@ -65,12 +65,13 @@ module fft_commutator #(
   assign out_time = 5'(elapsed - 6'(DEPTH));
 
   // run the write pointer of the circular lines
-  // Lines of four words or more are a circular buffer of DEPTH-1 words and an output register, so that a buffer word is
-  // clocked once in DEPTH-1 shifts. Shorter lines shift.
+  // Lines of 16 words are a circular buffer of DEPTH-1 words and an output register, so that a buffer word is clocked
+  // once in DEPTH-1 shifts. Shorter lines shift, because their read multiplexers would take more cell area than the
+  // fixed outline leaves at 52% starting utilization.
   localparam int SLOTS = DEPTH - 1;
   localparam int POINTER_WIDTH = $clog2(SLOTS);
 
-  if (DEPTH >= 4) begin : g_pointer
+  if (DEPTH >= 16) begin : g_pointer
     logic [POINTER_WIDTH-1:0] pointer;
 
     always_ff @(posedge clk) begin
@@ -93,7 +94,7 @@ module fft_commutator #(
 
       assign lag_in = exchange ? lead_out : in_word[lane];
 
-      if (DEPTH < 4) begin : g_shift
+      if (DEPTH < 16) begin : g_shift
         logic [DEPTH-1:0][WORD-1:0] lead;
         logic [DEPTH-1:0][WORD-1:0] lag;
 

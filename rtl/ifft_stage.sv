@@ -83,7 +83,7 @@ module ifft_stage #(
           top_delayed_im <= switched_top_im;
         end
       end
-    end else if (DELAY < 4) begin : g_shift
+    end else if (DELAY < 16) begin : g_shift
       logic [DELAY-1:0][W-1:0] bottom_line_re;
       logic [DELAY-1:0][W-1:0] bottom_line_im;
       logic [DELAY-1:0][W-1:0] top_line_re;
@@ -103,8 +103,8 @@ module ifft_stage #(
       assign top_delayed_re = top_line_re[DELAY-1];
       assign top_delayed_im = top_line_im[DELAY-1];
     end else begin : g_circular
-      // Lines of four words or more are a circular buffer of DELAY-1 words and an output register, so that a buffer word
-      // is clocked once in DELAY-1 shifts.
+      // Lines of 16 words are a circular buffer of DELAY-1 words and an output register, so that a buffer word is
+      // clocked once in DELAY-1 shifts.
       localparam int SLOTS = DELAY - 1;
       localparam int POINTER_WIDTH = $clog2(SLOTS);
 
