@@ -425,13 +425,38 @@ say $report "before_repair_hold_wns_ff_ps [slack_ps FF min]"
 say $report "before_repair_hold_tns_ff_ps [tns_ps FF min]"
 
 # Repair setup at SS, then hold at both corners
-# The margin covers the 4 to 6 ps that flat timing of the whole chip loses against the block alone, and the 4 ps by
-# which extracted wires read hold worse than the estimates here.
-set hold_margin 15
+# The margin covers the 4 to 6 ps that flat timing of the whole chip loses against the block alone, and the gap between
+# the estimates here and extracted wires. That gap was 4 ps in release 1.0 and up to 12 ps on scan paths in run
+# route-tree, whose split leaves run long clock wires, so the margin is 25 ps.
+set hold_margin 25
+
+# Move logic with setup slack to RVT
+# Every LVT logic cell whose outputs keep more than 150 ps of setup slack at SS becomes its RVT twin of the same
+# footprint. On the clock tree of run route-tree this took 31,387 cells and 1.09 mW of standard-cell power on the
+# workload, and the setup repair below restored the 15 ps margin in seconds. Flops, clock gates and the tree keep
+# their flavour, and so do XOR, XNOR and half-adder cells, whose RVT views at FF and SS have different arcs (STA-1111),
+# so that a session holding both corners would time them wrongly at one.
+set vt_swaps 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|DLL|TAP|FILL|DECAP|XOR|XNOR|HA)} $master]} continue
+  if {[string match clkbuf* [get_full_name $cell]] || [string match delaybuf* [get_full_name $cell]]} continue
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  if {$worst > 150.0} {
+    replace_cell $cell [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]
+    incr vt_swaps
+  }
+}
+estimate_parasitics -placement
+puts "cts: $vt_swaps logic cells moved to RVT"
 repair_timing -setup -setup_margin 15
 
 # Hold the macro inputs to 20 ps more
-# Extraction after routing read the hold of the macro inputs about 18 ps worse than the placement estimate. The extra uncertainty lasts until the constraints are read again.
+# Extraction after routing read the hold of the macro inputs about 18 ps worse than the placement estimate. The extra
+# uncertainty lasts until the constraints are read again.
 foreach pin [get_pins -of_objects [get_cells *u_macro]] {
   if {[get_property $pin lib_pin_name] in {clk rclk wclk}} {
     set_clock_uncertainty -hold 28 $pin
@@ -478,6 +503,7 @@ foreach inst [$block getInsts] {
 }
 say $report "clock_buffers $clock_cells"
 say $report "ring_delay_buffers $ring_delay_buffers"
+say $report "rvt_swaps $vt_swaps"
 say $report "shift_leaf_changes_before_reorder $leaf_changes_before"
 say $report "shift_leaf_changes_after_reorder $leaf_changes_after"
 close $report

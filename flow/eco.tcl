@@ -456,7 +456,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Places in each chain between two flops of the clk tree
-# A pair inserted there needs no lockup latch.
+# A flop inserted there needs no lockup latch.
 set insertions {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set previous_clk 0
@@ -465,49 +465,64 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set inst [$element getInst]
     set on_clk [expr {[string match SDFH* [[$inst getMaster] getName]] && [clock_root [$inst findITerm CLK]] eq "clk"}]
     if {$on_clk && $previous_clk} {
-      lappend places [list $element {*}[$inst getLocation]]
+      lappend places [list $element {*}[$inst getLocation] [[$inst findITerm CLK] getNet]]
     }
     set previous_clk $on_clk
   }
   lappend insertions $places
 }
 
-# Stitch two new flops into each chain
-set new_flops [lsort -command {apply {{a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  expr {$ax != $bx ? $ax - $bx : $ay - $by}
-}}} $new_flops]
+# Nearest place of a chain for a new flop
+# A place on the flop's own clock leaf counts as 20 um nearer, since the shift path then sees no skew.
+proc nearest_place {flop places} {
+  lassign [$flop getLocation] x y
+  set leaf [[$flop findITerm CLK] getNet]
+  set best ""
+  foreach place $places {
+    lassign $place element element_x element_y element_leaf
+    set distance [expr {abs($element_x - $x) + abs($element_y - $y)}]
+    set cost [expr {$element_leaf eq $leaf ? $distance - [ord::microns_to_dbu 20] : $distance}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $element $cost $distance]
+    }
+  }
+  return $best
+}
+
+# Give every chain two new flops
+# Flop and chain pairs are taken nearest first, and a chain closes once it has two, so the chains stay within one
+# element of each other.
 if {[llength $new_flops] != 2 * $scan_chains} {
   error "eco: [llength $new_flops] new flops for $scan_chains chains"
 }
-set free_chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lappend free_chains $chain
-}
-for {set pair 0} {$pair < $scan_chains} {incr pair} {
-  set first [lindex $new_flops [expr {2 * $pair}]]
-  set second [lindex $new_flops [expr {2 * $pair + 1}]]
-  lassign [$first getLocation] x y
-  set best ""
-  foreach chain $free_chains {
-    foreach place [lindex $insertions $chain] {
-      lassign $place element element_x element_y
-      set distance [expr {abs($element_x - $x) + abs($element_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 2]} {
-        set best [list $chain $element $distance]
-      }
-    }
+set candidates {}
+foreach flop $new_flops {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend candidates [list $flop $chain {*}[nearest_place $flop [lindex $insertions $chain]]]
   }
-  lassign $best chain element distance
-  set free_chains [lsearch -all -inline -not -exact $free_chains $chain]
+}
+set taken_flops {}
+set chain_load {}
+set stitched 0
+foreach candidate [lsort -integer -index 3 $candidates] {
+  lassign $candidate flop chain element cost distance
+  if {[dict exists $taken_flops $flop]} continue
+  if {[dict exists $chain_load $chain] && [dict get $chain_load $chain] == 2} continue
+  dict set taken_flops $flop 1
+  dict incr chain_load $chain
+  incr stitched
+
+  # Insert the flop ahead of the element
   set scan_net [$element getNet]
   $element disconnect
-  [$first findITerm SI] connect $scan_net
-  [$second findITerm SI] connect [[$first findITerm QN] getNet]
-  $element connect [[$second findITerm QN] getNet]
-  puts [format "eco: chain %d takes %s and %s before %s, %.1f um away" $chain [$first getName] [$second getName] \
-    [[$element getInst] getName] [ord::dbu_to_microns $distance]]
+  [$flop findITerm SI] connect $scan_net
+  $element connect [[$flop findITerm QN] getNet]
+  puts [format "eco: chain %d takes %s before %s, %.1f um away%s" $chain [$flop getName] \
+    [[$element getInst] getName] [ord::dbu_to_microns $distance] \
+    [expr {[[$flop findITerm CLK] getNet] eq [[[$element getInst] findITerm CLK] getNet] ? ", same leaf" : ""}]]
+}
+if {$stitched != 2 * $scan_chains} {
+  error "eco: only $stitched of [llength $new_flops] new flops stitched"
 }
 
 # Collect the touched nets
@@ -620,9 +635,9 @@ set change_setup [worst_slack_ps [concat $quantizer_pins $added_pins] max]
 if {$change_setup ne "none" && $change_setup < 15} {
   repair_timing -setup -setup_margin 15
 }
-# Hold keeps the frozen flow's 15 ps margin. The added flops join chains two per chain, so some pairs take a place far
-# from them and their scan inputs see clock paths that the launching flop does not share.
-repair_timing -hold -hold_margin 15
+# Hold keeps the frozen flow's 25 ps margin. Each added flop joins the nearest place of its chain, preferably on its own
+# clock leaf, and a scan input that still sees a clock path that its launching flop does not share gets buffers here.
+repair_timing -hold -hold_margin 25
 set repair_buffers 0
 foreach inst [$block getInsts] {
   if {![dict exists $before_repair $inst]} {
