@@ -425,10 +425,9 @@ say $report "before_repair_hold_wns_ff_ps [slack_ps FF min]"
 say $report "before_repair_hold_tns_ff_ps [tns_ps FF min]"
 
 # Repair setup at SS, then hold at both corners
-# The margin covers the 4 to 6 ps that flat timing of the whole chip loses against the block alone, and the gap between
-# the estimates here and extracted wires. That gap was 4 ps in release 1.0 and up to 12 ps on scan paths in run
-# route-tree, whose split leaves run long clock wires, so the margin is 25 ps.
-set hold_margin 25
+# The margin covers the 4 to 6 ps that flat timing of the whole chip loses against the block alone, and the 4 ps by
+# which extracted wires read hold worse than the estimates here.
+set hold_margin 15
 
 # Move logic with setup slack to RVT
 # Every LVT logic cell whose outputs keep more than 150 ps of setup slack at SS becomes its RVT twin of the same
@@ -462,6 +461,50 @@ foreach pin [get_pins -of_objects [get_cells *u_macro]] {
     set_clock_uncertainty -hold 28 $pin
   }
 }
+
+# Hold the scan flops fed from another leaf to 10 ps more
+# On shift paths between two leaves, extraction read hold up to 12 ps worse than the estimate in run route-tree, where
+# leaves split for slew run long clock wires. A margin of 25 ps on every path instead asked for more than 11,000 hold
+# buffers. The extra uncertainty lasts until the constraints are read again.
+set crossing_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SI] getNet]
+  set source ""
+  for {set depth 0} {$depth < 16 && $net ne "NULL" && $source eq ""} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      set source port
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      set source $driver
+    }
+  }
+  if {$source eq ""} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$source eq "port" || [$source findITerm CLK] eq "NULL" || [[$source findITerm CLK] getNet] ne $clock_net} {
+    dict set crossing_flops $inst 1
+  }
+}
+foreach cell [get_cells *] {
+  if {[dict exists $crossing_flops [sta::sta_to_db_inst $cell]]} {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        set_clock_uncertainty -hold 18 $pin
+      }
+    }
+  }
+}
+puts "cts: [dict size $crossing_flops] scan flops fed from another leaf held to 10 ps more"
 set count_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 

@@ -635,9 +635,9 @@ set change_setup [worst_slack_ps [concat $quantizer_pins $added_pins] max]
 if {$change_setup ne "none" && $change_setup < 15} {
   repair_timing -setup -setup_margin 15
 }
-# Hold keeps the frozen flow's 25 ps margin. Each added flop joins the nearest place of its chain, preferably on its own
+# Hold keeps the frozen flow's 15 ps margin. Each added flop joins the nearest place of its chain, preferably on its own
 # clock leaf, and a scan input that still sees a clock path that its launching flop does not share gets buffers here.
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 15
 set repair_buffers 0
 foreach inst [$block getInsts] {
   if {![dict exists $before_repair $inst]} {

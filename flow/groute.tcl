@@ -58,9 +58,9 @@ say $report "routed_hold_wns_ff_ps [slack_ps FF min]"
 
 # Repair what the routed wires broke
 # Moved and new cells are routed again incrementally, and the router still stops on overflow. Hold keeps the tree's
-# 25 ps margin, because flat timing of the whole chip reads hold inside a block a few ps worse than the block alone,
-# and extracted wires read it up to 12 ps worse than the global routes.
-set hold_margin 25
+# 15 ps margin, because flat timing of the whole chip reads hold inside a block a few ps worse than the block alone,
+# and extracted wires read it about 4 ps worse than the global routes.
+set hold_margin 15
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 1e-12 * $hold_margin} {
   global_route -start_incremental
   repair_design
