@@ -433,21 +433,26 @@ set hold_margin 15
 # Every LVT logic cell whose outputs keep more than 150 ps of setup slack at SS becomes its RVT twin of the same
 # footprint. On the clock tree of run route-tree this took 31,387 cells and 1.09 mW of standard-cell power on the
 # workload, and the setup repair below restored the 15 ps margin in seconds. Flops, clock gates and the tree keep
-# their flavour, and so do XOR, XNOR and half-adder cells, whose RVT views at FF and SS have different arcs (STA-1111),
-# so that a session holding both corners would time them wrongly at one.
+# their flavour, and so do the ring clock's delay buffers and the XOR, XNOR and half-adder cells, whose RVT views at
+# FF and SS have different arcs (STA-1111), so that a session holding both corners would time them wrongly at one.
+# The cells are chosen on the slack before any swap, since each swap would otherwise update the timing.
 set vt_swaps 0
+set slow_cells {}
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|DLL|TAP|FILL|DECAP|XOR|XNOR|HA)} $master]} continue
-  if {[string match clkbuf* [get_full_name $cell]] || [string match delaybuf* [get_full_name $cell]]} continue
+  if {[regexp {^(clkbuf|delaybuf|ring_clk_delay)} [get_full_name $cell]]} continue
   set worst 1e9
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     set worst [expr {min($worst, [get_property $pin slack_max])}]
   }
   if {$worst > 150.0} {
-    replace_cell $cell [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]
-    incr vt_swaps
+    lappend slow_cells [list $cell [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]]
   }
+}
+foreach entry $slow_cells {
+  replace_cell {*}$entry
+  incr vt_swaps
 }
 estimate_parasitics -placement
 puts "cts: $vt_swaps logic cells moved to RVT"
