@@ -240,6 +240,14 @@ Each check that the project writes was run once on an input that it must reject.
      - ``tests/floorplan/run_negative.sh`` widens the die by one site and lowers the core by one row:
        ``FAIL  die (0.000, 0.000) to (164.700, 104.490)`` and ``FAIL  core ... to (162.486, 102.060)``; CI repeats this
        case
+   * - macro clocks free of clock gates
+     - ``scripts/check_floorplan.tcl``
+     - ``tests/floorplan/run_negative.sh`` puts an ICGx1 between ``clk`` and one bin-buffer macro's clock pin:
+       ``FAIL  u_bin_buffer.g_bank[0].u_ping.u_macro/clk clock traced to ICGx1_ASAP7_75t_R bad_macro_clock_gate``; CI
+       repeats this case
+   * - power estimate
+     - ``scripts/power_estimate.sh``
+     - a missing database and a text file given as the database: POWER FAIL and exit 1 in each case
    * - chain stitching
      - ``make check CHECK_CHAINS=1``
      - the globally placed database, before stitching: ``scan chains are stitched`` fails

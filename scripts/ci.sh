@@ -165,7 +165,7 @@ TCL
 step "check_floorplan rejects a moved macro" moved_macro
 
 # The check must reject a changed outline
-step "check_floorplan rejects a changed outline" env OUTLINE_START="$build/gplace.odb" \
+step "check_floorplan rejects a changed outline and a gated macro clock" env OUTLINE_START="$build/gplace.odb" \
   OUTLINE_FLOORPLAN="$build/floorplan.odb" BUILD_DIR="$scratch" bash tests/floorplan/run_negative.sh
 
 # SLVT share and bin_quant stage slack, and the same check on bad databases
