@@ -177,6 +177,8 @@ foreach inst [$block getInsts] {
     set class "input port to register"
   } elseif {[llength [lsearch -all -inline -not $clocks port]] > 1} {
     set class "between clk and ring_clk"
+  } elseif {[string match SDF* $master] && $pin eq "SI" && [clock_pin [$source getInst]] eq ""} {
+    set class "scan input from a port buffer"
   } elseif {[string match SDF* $master] && $pin eq "SI"} {
     lassign [clock_info [clock_pin [$source getInst]]] leaf_a gate_a
     lassign [clock_info [clock_pin $load]] leaf_b gate_b
