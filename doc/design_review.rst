@@ -116,3 +116,82 @@ finding; a run that does not exist yet is marked as planned.
      - A 24-bit integrator drops error words below 2^ishift LSB and drifts on zero-mean noise.
      - Integrator of 35 bits with LSB 2^-27 bin, so that every integral shift up to 15 is exact.
      - bench run ``integrator``
+
+Power change of release 1.1
+---------------------------
+
+The change that cut the standard-cell power for release 1.1 touches the clock structure, so it was reviewed in the same
+way: a reviewer with no part in it, given the requirements and a first version of the change, worked failing cases
+through it. That first version also gated the macro clocks and bounded the total power. The change was corrected before
+any of it was built.
+
+.. list-table:: Findings of the power-change review
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R4-1
+     - high
+     - A clock gate in a macro wrapper stands between the register tree and the macro clock pin, so the tree script,
+       which takes each macro clock pin off the tree and hangs it on a register leaf, meets the gate.
+     - The macro clocks are not gated.
+     - ``make check`` traces every macro clock pin to ``clk`` through buffers only, and fails a database with a gate
+       put in front of one (``tests/floorplan/run_negative.sh``, in CI); sign-off's clocks check
+   * - R4-2
+     - high
+     - An ICGx1 driving a 25 fF fakeram clock pin gives about 290 ps of slew at SS and arrives about 67 ps after the facing
+       flops at FF, so each of the 348 macro inputs needs about 70 ps more hold.
+     - As R4-1. Each macro gets a leaf buffer of its own beside a register leaf.
+     - as R4-1; clock-pin slew in sign-off (41.3 ps at TT in run ``route-power``, was 59.1 ps)
+   * - R4-3
+     - high
+     - A commutator delay line gated by its stage's input valid freezes 16 words of one block in cycles 32 to 47 and
+       releases them into the next block.
+     - No line is gated by a valid. Lines of 4 words or more became circular buffers whose words are written once in
+       N-1 shifts, so each word's clock gate follows the write pointer, not the data's validity.
+     - the locked bench, bit-exact on the RTL and on the netlists; the FFT and IFFT unit benches at every width
+   * - R4-4
+     - high
+     - A goal on total power is met only by removing the macro views' idle-edge energy, which a real macro does not
+       spend.
+     - The goal bounds the standard-cell power (``power_mw`` less ``macro_power_mw``, at most 28.4 mW); the total is
+       reported.
+     - sign-off's goals check at both levels (27.22 mW frozen and 27.36 mW after the ECO in runs ``route-power`` and ``eco-power``)
+   * - R4-5
+     - medium
+     - Stitching each ECO flop at the nearest chain place puts one cluster's flops on one or two chains and unbalances
+       the 12 chains.
+     - Two new flops for every chain, each at the place of that chain nearest to it, preferably on its own clock leaf.
+     - ``make check`` on the ECO database (chains of 691 and 692 flops in run ``eco-power``), ``make scan-sim`` on it
+
+.. list-table:: Findings of the release 1.0 review
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - id
+     - finding
+     - answer
+     - covered by
+   * - R3-1
+     - Two mutants survive without a listed answer.
+     - Both are equivalent at the nominal clocks. The reasons and the scratch runs behind them are in the verification
+       plan, section Mutants.
+     - sign-off's mutants check, with the survivors listed by their place in the RTL
+   * - R3-2
+     - The text named a chain's first flop as the cause of the port skew. Sign-off names
+       ``u_real_split.g_lane[0].u_lane.saturated``, 41.1 ps after the mean.
+     - That register sits two buffers below a clock gate. The tree script now raises late port registers one level at
+       a time, never past a gate.
+     - sign-off's clocks check (port skew 35.7 ps in run ``route-power``, was 41.1 ps)
+   * - R3-3
+     - The lock read N/A inside ``make signoff``.
+     - Release 1.1 was built from a clean clone placed beside the locked limits.
+     - run ``release-1.1``
+   * - R3-4
+     - The ECO's restart after DRT-1231 had run only in a harness.
+     - The release run records whether it restarted.
+     - runs ``eco-power`` and ``release-1.1``: neither met DRT-1231, so the restart was not exercised there either

@@ -105,7 +105,8 @@ Clock insertion delay
 
 Balance the chip's clock tree to the block's mean insertion delay. The figures are measured from each clock pin to the
 clock pins of the block's registers and macros, on the extracted layout with the 5% derates (earliest with the early
-derate, latest with the late one). They come from ``scripts/boundary_timing.tcl`` on run ``release-1.0``.
+derate, latest with the late one). They come from ``scripts/boundary_timing.tcl`` on the frozen database of release 1.1
+(run ``route-power``, the same database as run ``release-1.1``) with sign-off's extraction.
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -117,36 +118,38 @@ derate, latest with the late one). They come from ``scripts/boundary_timing.tcl`
      - latest
    * - ``clk``
      - SS
-     - 301.7
-     - 246.3
-     - 371.0
+     - 307.9
+     - 246.4
+     - 378.4
    * - ``clk``
      - FF
-     - 172.2
-     - 140.6
-     - 224.0
+     - 175.5
+     - 140.8
+     - 218.9
    * - ``ring_clk``
      - SS
-     - 321.3
-     - 298.2
-     - 344.6
+     - 317.7
+     - 294.1
+     - 342.7
    * - ``ring_clk``
      - FF
-     - 180.1
-     - 167.7
-     - 192.6
+     - 178.0
+     - 165.0
+     - 192.1
 
-The ``ring_clk`` tree is delayed at its root to the mean of ``clk``, so that both arrive together in ``scan_shift``. The
-spread of ``clk`` runs from an FFT twiddle register (earliest) to an IFFT output register at SS and an output-buffer SRAM
-at FF (latest), and it includes the derates, which widen it by about 10% of the insertion.
+Each macro clock pin hangs on a leaf buffer of its own, driven from the parent of the nearest register leaf, so the
+macros are clocked at the level of the registers beside them, and no macro clock passes a clock gate. The ``ring_clk``
+tree is delayed at its root to the mean of ``clk``, so that both arrive together in ``scan_shift``. The spread of ``clk``
+runs from an input-buffer register (earliest) to an input-buffer regfile's read clock at SS and an IFFT register at FF
+(latest), and it includes the derates, which widen it by about 10% of the insertion.
 
 Port timing
 ~~~~~~~~~~~
 
 Each port is driven in the constraints by a BUFx4_ASAP7_75t_R, and each output loads 4 fF, except the ``bb_`` outputs at
 10 fF. Every port has a BUFx4 of its own inside the block. The worst slack at SS, against the budgets above and counted
-from the mean clock arrival, is given below for the frozen database (run ``release-1.0``). The ``cr_`` and ``bb_`` registers at the
-east pins arrive within 41 ps of the clk mean at SS (port skew in sign-off), against the 44 ps allowed.
+from the mean clock arrival, is given below for the frozen database of release 1.1 (run ``route-power``). The port
+registers on ``clk`` arrive within 36 ps of the mean at SS (port skew in sign-off), against the 44 ps allowed.
 
 .. list-table:: Worst slack at the ports, func mode (ps)
    :header-rows: 1
@@ -155,37 +158,37 @@ east pins arrive within 41 ps of the clk mean at SS (port skew in sign-off), aga
      - setup at SS
      - hold at FF
    * - ``adc_data`` inputs
-     - +276.2
-     - +26.3
+     - +272.7
+     - +25.8
    * - ``cr_err``, ``cr_err_valid`` inputs
-     - +50.1
-     - +20.5
+     - +66.1
+     - +16.9
    * - ``ring_din``, ``ring_shift``, ``ring_load`` inputs
-     - +2,008.5
-     - +18.8
+     - +1,774.4
+     - +12.2
    * - ``scan_in`` inputs
-     - +295.7
-     - +15.3
+     - +272.5
+     - +21.9
    * - ``bb_`` outputs
-     - +120.2
-     - +56.6
+     - +111.6
+     - +49.2
    * - ``ring_dout`` outputs
-     - +2,334.3
-     - +46.5
+     - +2,275.7
+     - +53.7
    * - ``scan_out`` outputs
-     - +311.4
-     - +64.9
+     - +327.6
+     - +50.9
 
 Power and supply
 ----------------
 
-Sign-off counts 101.3 mW at SS for the sustained workload (one sample per cycle), 69.7 mW of it in the 14 macros. The
-macro figure is each fakeram view's own power plus the specification's 1.2 mW for each 64x21 macro and 2.5 mW for each
-64x64 macro, and the views are typical only, so the power and the drop are estimates. The static drop is 1.57% on VDD
-and 1.71% on VSS against 3% for each rail (run ``release-1.0``). The chip must feed the block at the bump pattern that the
-sign-off configuration lists under ``[power] sources``: VDD and VSS bumps on a 40 um checkerboard, each a 16 um pad over
-the M9 straps, fed at points on a 2 um grid under each pad. At the chip, the block's drop adds to the drop of the chip's
-own grid.
+Sign-off counts 96.9 mW at SS for the sustained workload (one sample per cycle), 69.7 mW of it in the 14 macros and
+27.2 mW in the standard cells (97.1 and 27.4 mW after the ECO). The macro figure is each fakeram view's own power plus
+the specification's 1.2 mW for each 64x21 macro and 2.5 mW for each 64x64 macro, and the views are typical only, so the
+power and the drop are estimates. The static drop is 2.01% on VDD and 1.88% on VSS against 3% for each rail (run
+``route-power``). The chip must feed the block at the bump pattern that the sign-off configuration lists under
+``[power] sources``: VDD and VSS bumps on a 40 um checkerboard, each a 16 um pad over the M9 straps, fed at points on a
+2 um grid under each pad. At the chip, the block's drop adds to the drop of the chip's own grid.
 
 Resets
 ------
@@ -210,7 +213,7 @@ scan ports are timed at 40% of the 10 ns period. The chains invert (SDFH scan fl
 shifted in comes out inverted after an odd number of flops. The chain order is written by the flow at placement and
 reordered along the clock tree's leaves after the tree is built.
 
-.. list-table:: Scan chains (run ``release-1.0``, and after the ECO)
+.. list-table:: Scan chains (run ``release-1.1``, and after the ECO)
    :header-rows: 1
 
    * - chain
@@ -219,24 +222,27 @@ reordered along the clock tree's leaves after the tree is built.
      - flops, after the ECO
      - clocks
      - lockup latches
-   * - 0 to 6
+   * - 0 to 2
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 690 each
+     - 692 each
+     - ``clk``
+     - none
+   * - 3 to 10
      - ``scan_in[n]``, ``scan_out[n]``
      - 689 each
      - 691 each
      - ``clk``
      - none
-   * - 7 to 10
-     - ``scan_in[n]``, ``scan_out[n]``
-     - 688 each
-     - 690 each
-     - ``clk``
-     - none
    * - 11
      - ``scan_in[11]``, ``scan_out[11]``
-     - 688 (569 on ``clk``, then 119 on ``ring_clk``)
-     - 690
+     - 689, the ``ring_clk`` flops last
+     - 691
      - ``clk``, then ``ring_clk``
      - one DLLx1, clocked by ``clk``, before the first ``ring_clk`` flop
+
+The ECO adds two flops to every chain, each at the place of that chain nearest to it and on its own clock leaf where
+one of the chain's places is there.
 
 ``make scan-sim`` shifts a pattern through every chain of a database in gate-level simulation and checks what comes out.
 
@@ -352,6 +358,6 @@ What the ECO changes at the boundary
 
 Nothing at the pins. ``[frozen]`` in the ECO's sign-off finds no change of ports, pins, pin order or outline, and the 14
 macros stay where they are. The pin order and the LEF are therefore the same for both databases. The GDS, netlists, SPEF
-and Liberty models differ, because the ECO adds 575 cells, removes 126 and reroutes 914 nets inside the block, and the
+and Liberty models differ, because the ECO adds 561 cells, removes 126 and reroutes 907 nets inside the block, and the
 ECO's clock-to-output and setup arcs may move by a few ps. Take the Liberty, SPEF and netlist of the database that you
-integrate. The scan chains grow from 688 and 689 to 690 and 691 flops.
+integrate. The scan chains grow from 689 and 690 to 691 and 692 flops.

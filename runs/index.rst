@@ -149,6 +149,46 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0 router violations; DRC and LVS pass at both levels
      - 58,159 / 8,252 and 58,608 / 8,301
      - release 1.0
+   * - ``cts-clusters``
+     - 9
+     - clock tree alone on the ``release-1.0`` placement, five clusterings, sizing and splitting of slow leaves
+     - not repaired
+     - not repaired
+     - not repaired
+     - not run
+     - not run
+     - 720 to 1,142 clock buffers
+     - standard-cell power
+   * - ``route-tree``
+     - 9
+     - routed final database (circular lines of 4 words or more, new clock tree); no GDS
+     - +25.5
+     - 0
+     - +2.9 ps at FF, final report
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - not counted / 7,346 at the floorplan
+     - standard-cell power
+   * - ``eco-tree``
+     - 9
+     - ECO on ``route-tree``; ``make check`` on it
+     - +24.6
+     - 0
+     - +2.8 ps at FF, ECO report
+     - 0
+     - 0 router violations; the floorplan check fails the starting utilization (53.27%)
+     - 735 added, 126 removed
+     - standard-cell power
+   * - ``cts-rvt``
+     - 9
+     - clock tree of ``route-tree``, LVT logic with setup slack moved to RVT, one SS session
+     - +15.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,387 cells moved
+     - standard-cell power
 
 Records:
 
@@ -166,3 +206,5 @@ Records:
 - ``eco_chains.rst``: the rounding ECO routed incrementally on the new frozen database (``eco-chains``).
 - ``ci_time.rst``: CI time from a clean clone, before and after the function checks ran beside the flow.
 - ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean clone of 44b4fb5 (``release-1.0``).
+- ``power_recovery.rst``: standard-cell power cut for release 1.1 (``cts-clusters``, ``route-tree``, ``eco-tree``,
+  ``cts-rvt``, ``route-power``, ``eco-power``).
