@@ -189,6 +189,26 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - not run
      - 31,387 cells moved
      - standard-cell power
+   * - ``route-power``
+     - 9
+     - GDS and whole sign-off (frozen database of release 1.1), after two stopped attempts
+     - +3.4
+     - 0
+     - +8.2 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 58,318 / 8,378
+     - standard-cell power
+   * - ``eco-power``
+     - 9
+     - ECO on ``route-power``, GDS and whole sign-off
+     - +3.0
+     - 0
+     - +1.6 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 58,753 / 8,428
+     - standard-cell power
 
 Records:
 
