@@ -281,3 +281,37 @@ its select buffers to the line's output register. The RVT swap took buffers on t
 still had slack, and the global-route repair only restores 0 ps of setup, so extraction left 3.4 ps. The worst hold path
 (+8.2 ps at FF) is a shift path with no hold buffer between the subtrees of two clock gates, each reached through
 delay buffers that the tree builder added; the estimate at the clock tree read it about 17 ps better than extraction.
+
+Run route-margin
+----------------
+
+Run ``route-margin`` tried the next step on the placement of ``route-power``, through detailed routing and extraction
+(``make route``), without sign-off: the RVT swap also kept buffers and inverters LVT (16,243 cells moved), the 976 scan
+flops fed from another leaf were held to 20 ps more hold uncertainty instead of 10, and the global-route repair restored
+10 ps of setup margin instead of 0. These changes are not in the flow.
+
+.. list-table:: Final report (extracted wires) and ``make power`` on the routed database
+   :header-rows: 1
+
+   * - figure
+     - ``route-power``
+     - ``route-margin``
+   * - setup at SS
+     - +3.4 ps
+     - +33.8 ps
+   * - hold at FF
+     - +8.1 ps
+     - +8.9 ps
+   * - hold buffers
+     - 3,736 at the clock tree, 3,801 final
+     - 5,022 at the clock tree
+   * - standard-cell power (``make power``)
+     - 27.37 mW at the clock tree
+     - 27.71 mW routed
+
+Setup is mended. Hold is not: its worst path is now a data path from a register under a clock gate to one on the
+ungated tree, captured through two split leaves (``clkbuf_split_12``, ``clkbuf_split_5``), and five endpoints sit between
+8.9 and 9.9 ps. The estimate-to-extraction gap on clock branches through split leaves and the tree builder's delay
+buffers therefore reaches data paths as well, and a margin on scan flops alone does not cover it. The next attempt
+should measure that gap on the extracted tree after global routing and repair hold there, or keep the split leaves off
+the paths between gated and ungated subtrees.
