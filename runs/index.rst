@@ -209,6 +209,17 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0 router violations; DRC and LVS pass
      - 58,753 / 8,428
      - standard-cell power
+   * - ``route-margin``
+     - 9
+     - routed final database on the ``route-power`` placement (buffers kept LVT, 20 ps on cross-leaf scan flops, 10 ps
+       setup margin at global route); no GDS, no sign-off
+     - +33.8
+     - 0
+     - +8.9 ps at FF, final report
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - not counted
+     - standard-cell power
 
 Records:
 
@@ -227,4 +238,4 @@ Records:
 - ``ci_time.rst``: CI time from a clean clone, before and after the function checks ran beside the flow.
 - ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean clone of 44b4fb5 (``release-1.0``).
 - ``power_recovery.rst``: standard-cell power cut for release 1.1 (``cts-clusters``, ``route-tree``, ``eco-tree``,
-  ``cts-rvt``, ``route-power``, ``eco-power``).
+  ``cts-rvt``, ``route-power``, ``eco-power``, ``route-margin``).
