@@ -220,6 +220,17 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0 router violations; DRC and LVS not run
      - not counted
      - standard-cell power
+   * - ``release-1.1``
+     - 9
+     - ``make signoff`` from a clean clone beside the locked limits: both databases to GDS, whole sign-off of ``ddc``
+       and ``ddc_eco`` (SIGNOFF OPEN), checks, views, then ``--release`` at both levels (fails on the open goals)
+     - +3.4 / +3.0
+     - 0
+     - +8.2 / +1.6 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass at both levels
+     - 58,318 / 8,378 and 58,753 / 8,428
+     - release 1.1
 
 Records:
 
@@ -239,3 +250,4 @@ Records:
 - ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean clone of 44b4fb5 (``release-1.0``).
 - ``power_recovery.rst``: standard-cell power cut for release 1.1 (``cts-clusters``, ``route-tree``, ``eco-tree``,
   ``cts-rvt``, ``route-power``, ``eco-power``, ``route-margin``).
+- ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean clone of 220b6fd (``release-1.1``).

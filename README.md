@@ -13,85 +13,123 @@ own Yosys and OpenROAD Tcl flow.
 
 ![Routed layout](runs/layout_routed.png)
 
-*Routed frozen design (run `route-chains`, `make picture-routed`): signal routing with M2 and M3 as a blue-green wash,
+*Routed frozen design of release 1.1 (run `route-power`, the same database as run `release-1.1`, `make picture-routed`): signal routing with M2 and M3 as a blue-green wash,
 M4 orange, M5 vermilion, M6 purple and M7 blue, and the 14 macros outlined (input buffer at the west edge, the bin
 buffer's two columns, the output buffer column). The power grid is not drawn. The placed picture is
 `runs/layout_placed.png`.*
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 44b4fb5. One `make signoff` from a clean clone of that commit (run `release-1.0`,
-`runs/release_1_0.rst`) rebuilt the frozen database to GDS, applied the rounding ECO to it, and ran the whole sign-off of
-both levels, the project's own checks on both databases and the views of both. It gives **SIGNOFF PASS** at `ddc` (the
-frozen database) and at `ddc_eco` (the ECO), and `signoff run --release` passes at both. The figures below come from that
-run; `runs/signoff.csv` holds sign-off's figures of both levels from the same build.
+Release 1.1 is commit 220b6fd. It cuts the power of the standard cells by 14% at the same function and outline, but it
+is **not signed off**: the setup and hold margins of 10 ps that release 1.0 held are missed at both levels. One
+`make signoff` from a clean clone of that commit, placed beside the locked limits so that the lock is judged in the same
+run (run `release-1.1`, `runs/release_1_1.rst`), rebuilt the frozen database to GDS, applied the rounding ECO to it, and
+ran the whole sign-off of both levels, the project's own checks on both databases and the views of both. It gives
+**SIGNOFF OPEN** at `ddc` (the frozen database) and **SIGNOFF OPEN** at `ddc_eco` (the ECO), with every check passed except the goals' setup and hold margins,
+which stand in `signoff/pending`; `signoff run --release`, where nothing may be open, therefore fails at both levels on
+those two goals. `runs/signoff.csv` holds sign-off's figures of both levels from the same build. Release 1.0 (commit
+44b4fb5, run `release-1.0`) stays buildable from its commit, and its figures stand beside the new ones below.
 
-| target | limit | frozen (`ddc`) | after the ECO (`ddc_eco`) |
-|---|---|---|---|
-| main clock, setup at SS with OCV | 889 ps, 27 ps uncertainty | +15.4 ps | +14.8 ps |
-| hold at FF, both modes | 8 ps uncertainty | +11.1 ps | +10.0 ps |
-| hold at SS | 8 ps uncertainty | +19.3 ps | +19.4 ps |
-| ring clock / scan shift | 5 ns / 10 ns | met; shift setup +3.6 ns | met; shift setup +3.6 ns |
-| throughput | 1 sample per cycle | 1.0 (bench `workload`) | 1.0 |
-| loop latency | at most 12 cycles | 10 cycles (bench `latency`) | 10 cycles |
-| ADC input delay, west | 356 ps | +276 ps setup at SS | met |
-| east input and output delay | 578 ps | `cr_` +50 ps, `bb_` +120 ps setup at SS; port skew 41 ps (44 allowed) | met; port skew 41 ps |
-| ring input and output delay | 2.5 ns | met, over 2 ns of slack | met |
-| outline | about 1.6:1, 52% starting utilization, fixed at RTL freeze | die 164.646 x 104.490 um, core 1.60:1, 52.02% | unchanged |
-| layers | signals M1 to M7, M8 and M9 power only | top signal layer M7, 0 router violations | same |
-| SLVT share of cells | at most 28% | 0.1% of 58,159 cells | 0.1% of 58,608 cells |
-| static IR drop | at most 3% per rail | 1.57% VDD, 1.71% VSS at 101.3 mW (estimate) | 1.57%, 1.71% at 101.4 mW (estimate) |
-| scan | 12 balanced chains | 688 and 689 flops; shift simulation passes | 690 and 691 flops; passes |
-| ECO reserve, bin_quant stage slack | at least 300 ps | 437.3 ps | 338.7 ps |
-| ECO: frozen cells left in place | at least 97% | | 99.78% (126 of 58,159 removed, 0 moved) |
-| ECO: outline, pins, macros | unchanged | | unchanged (`[frozen]`), 914 nets rerouted |
-| cells | about 50,000 placed (corrected to about 58,000, see below) | 58,159 placed, 3,223 of them hold buffers | 58,608 |
-| DRC and LVS | no class of error beyond a stock block's | pass | pass |
+| target | limit | 1.0 frozen | 1.0 ECO | 1.1 frozen (`ddc`) | 1.1 ECO (`ddc_eco`) |
+|---|---|---|---|---|---|
+| main clock, setup at SS with OCV | 889 ps, 27 ps uncertainty; goal at least +10 ps from release 1.1 | +15.4 ps | +14.8 ps | **+3.4 ps (open)** | **+3.0 ps (open)** |
+| hold at FF, both modes | 8 ps uncertainty; goal at least +10 ps from release 1.1 | +11.1 ps | +10.0 ps | **+8.2 ps (open)** | **+1.6 ps (open)** |
+| hold at SS | 8 ps uncertainty | +19.3 ps | +19.4 ps | +27.3 ps | +11.9 ps |
+| standard-cell power on the workload at SS (goal from release 1.1) | at most 28.4 mW | 31.6 mW | 31.7 mW | 27.2 mW | 27.4 mW |
+| ring clock / scan shift | 5 ns / 10 ns | met; shift setup +3.6 ns | met | met; shift setup +3.6 ns | met |
+| throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 (bench `workload`) | 1.0 |
+| loop latency | at most 12 cycles | 10 cycles | 10 cycles | 10 cycles (bench `latency`) | 10 cycles |
+| ADC input delay, west | 356 ps | +276 ps setup at SS | met | +273 ps setup at SS | met |
+| east input and output delay | 578 ps | `cr_` +50, `bb_` +120 ps; port skew 41 ps (44 allowed) | met; 41 ps | `cr_` +66, `bb_` +112 ps setup at SS; port skew 35.7 ps | met; 35.2 ps |
+| ring input and output delay | 2.5 ns | met, over 2 ns of slack | met | met, over 1.7 ns of slack | met |
+| clock-pin slew at TT | 60 ps | 59.1 ps | 59.1 ps | 41.3 ps | 45.4 ps |
+| outline | about 1.6:1, 52% starting utilization, fixed at RTL freeze | die 164.646 x 104.490 um, 52.02% | unchanged | same die; 52.82% after the delay-line change | unchanged |
+| layers | signals M1 to M7, M8 and M9 power only | M7 top, 0 router violations | same | M7 top, 0 router violations | same |
+| SLVT share of cells | at most 28% | 0.1% | 0.1% | 0.3% | 0.3% |
+| ECO reserve, bin_quant stage slack | at least 300 ps | 437.3 ps | 338.7 ps | 313.5 ps | 310.3 ps |
+| static IR drop | at most 3% per rail | 1.71% (estimate) | 1.71% | 2.01% VDD, 1.88% VSS (estimate) | 2.01% |
+| scan | 12 balanced chains | 688 and 689 flops | 690 and 691 | 689 and 690 flops | 691 and 692 |
+| ECO: frozen cells left in place | at least 97% | | 99.78% | | 99.78% (126 removed, 0 moved) |
+| ECO: outline, pins, macros | unchanged | | unchanged, 914 nets rerouted | | unchanged (`[frozen]`), 907 nets rerouted |
+| cells | about 50,000 placed (corrected to about 58,000) | 58,159 | 58,608 | 58,318, 3,801 of them hold buffers | 58,753 |
+| DRC and LVS | no class of error beyond a stock block's | pass | pass | pass | pass |
 
 The power and IR figures are estimates: the SRAM views are typical only, and sign-off adds the specification's 1.2 and
 2.5 mW per macro to each view's own power (69.7 mW in the 14 macros). Timing through the SRAMs rests on the same
 typical-only views.
 
+### Power
+
+The standard cells spend 27.2 mW on the sustained workload at SS, against 31.6 mW in release 1.0
+(`runs/power_recovery.rst`). Three changes made the difference:
+
+- The 16-word delay lines of the FFT and IFFT commutators are circular buffers with an output register, so a word is
+  clocked once in 15 shifts instead of in every shift. Shorter lines stay shift registers, because their read
+  multiplexers would have pushed the starting utilization of the fixed outline past 53%.
+- The clock tree takes leaves of up to 30 registers within 25 um and sizes or splits each leaf by its slew, so it needs
+  923 clock buffers (1,154 in release 1.0). Each macro has a leaf buffer of its own.
+- Logic with more than 150 ps of setup slack at the clock tree moves from LVT to RVT.
+
+| figure (mW, SS, workload) | release 1.0 | release 1.1 |
+|---|---|---|
+| total | 101.3 | 96.9 |
+| macros (views plus the stated powers) | 69.7 | 69.7 |
+| standard cells | 31.6 | 27.2 |
+| clock network | 6.8 | 4.8 |
+| sequential | 11.8 | 9.6 |
+| combinational | 12.9 | 12.8 |
+
+The macro clocks are not gated: a gate there would add its delay and slew to every macro input's hold, and would remove
+on paper only the views' idle-edge energy, which a real macro does not spend.
+
 ### Placed size
 
 The statement of work estimates about 50,000 placed cells. At `FFT_WIDTH` 9, the lowest accepted width, the function
-alone synthesizes to 53,930 cells, so the planned size is corrected to about 58,000 placed cells. Nothing is padded and
-no function is cut. The frozen database by class (`scripts/cell_classes.tcl` on run `release-1.0`, the same as `route-chains`):
+alone synthesizes to about 54,000 cells, so the planned size is corrected to about 58,000 placed cells. Nothing is padded
+and no function is cut. The frozen database by class (`scripts/cell_classes.tcl`):
 
-| logic | flops | clock gates | lockup latches | tie cells | port buffers | repair buffers | clock buffers | hold buffers | placed | taps |
-|---|---|---|---|---|---|---|---|---|---|---|
-| 43,042 | 8,263 | 69 | 1 | 731 | 115 | 1,561 | 1,154 | 3,223 | 58,159 | 2,643 |
+| run | logic | flops | clock gates | lockup latches | tie cells | port buffers | repair buffers | clock buffers | hold buffers | placed | taps |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| `release-1.0` | 43,042 | 8,263 | 69 | 1 | 731 | 115 | 1,561 | 1,154 | 3,223 | 58,159 | 2,643 |
+| `route-power` (release 1.1) | 42,761 | 8,271 | 99 | 1 | 731 | 115 | 1,616 | 923 | 3,801 | 58,318 | 2,643 |
 
 ## What is closed and what is open
 
-Closed: the specification, reference model and RTL (frozen); the self-checking testbench (11 runs) on the RTL, the
-synthesized netlist and the routed netlist, with coverage and the mutant bars; equivalence, crossings, timing in both
-modes at SS, TT and FF, clocks, electrical rules, routing, power, static IR drop, DRC and LVS at both levels; the fixed
-outline (`make check` rejects a changed one); the edge at which a flagged FFT word sets its status bit (pinned by the bench run `fullscale`); the ECO patch, which carries the rounding into the specification's copy; the rounding ECO with 99.8% of the frozen cells in place and the frozen
-wiring kept except on 914 nets; the hand-off views of both databases, written and checked.
-
-The hold buffers were halved at their causes (`runs/hold_closure.rst`): scan chains follow the clock gates and the tree's
-leaves, and the ring clock is delayed to the main clock's insertion, so 6,652 hold buffers became 3,223, and hold at FF
-rose from +6.1 to +11.1 ps.
+Closed: the specification, reference model and RTL (frozen, with the delay-line change of release 1.1 made for power
+and recorded with its figures); the self-checking testbench (11 runs) on the RTL, the synthesized netlist and the routed
+netlist, with coverage and the mutant bars, and an answer for each surviving mutant (`doc/verification.rst`);
+equivalence, crossings, timing in both modes at SS, TT and FF, clocks, electrical rules, routing, power, static IR drop,
+DRC and LVS at both levels; the standard-cell power goal; the fixed outline (`make check` rejects a changed one) and the
+macro clocks (`make check` rejects a gated one); the rounding ECO, with two new flops in every scan chain; the hand-off
+views of both databases, written and checked.
 
 Open or weak:
-- Hold at FF after the ECO is +10.0 ps, the margin aimed at with nothing to spare. Its worst path is the scan input of an
-  added flop that joined a chain 34 um away, below another clock gate.
-- The clock slew at TT is 59.1 ps against the 60 ps limit, on the leaf that clocks both ports of an input-buffer regfile.
-- The mean clock insertion is 318 ps at SS. SLVT clock buffers shortened it to 277 ps in a tree-only trial (`cts-slvt`),
-  which was not carried to routing.
-- The scan chains start and end wherever their clock gates' groups do, so the scan ports have long wires, and the first
-  flop of chain 9 sets the port skew (41.1 of 44.5 ps).
+- Setup at SS is +3.4 ps frozen and +3.0 ps after the ECO, against the 10 ps margin that the goals now hold. The worst
+  path runs from the write pointer of FFT commutator 1 through its select buffers to the line's output register; the
+  RVT swap took buffers on those high-fanout nets, and the global-route repair restores no setup margin. Listed in
+  `signoff/pending`.
+- Hold at FF is +8.2 ps frozen and +1.6 ps after the ECO, against 10 ps. Both worst paths are shift paths between two
+  clock-gate subtrees reached through the tree builder's delay buffers, which extraction reads 14 to 17 ps worse than
+  the estimates that the repair works on. Listed in `signoff/pending`. Run `route-margin` (`runs/power_recovery.rst`)
+  tries the next fix.
+- The hold buffers rose from 3,223 to 3,801, mostly on shift paths.
+- The bin_quant stage keeps 313.5 ps of setup slack (310.3 ps after the ECO), just above the 300 ps reserve (437.3 ps in
+  release 1.0).
+- Combinational power (12.8 mW) was not split by unit, because the synthesized logic carries no unit names, so no
+  operand or select of it was held beyond the valid gating that the registers already had.
+- The ECO's restart after DRT-1231 has still run only in a harness; no routed run has met that error.
+- The mean clock insertion is 308 ps at SS, not shortened.
 - The bands of the floorplan are not enforced by placement regions.
 - Power and IR drop are estimates (typical-only SRAM views with the stated macro powers added).
-- This is a flat block, so there is no flat timing across a hierarchy to check. `signoff/pending` is empty.
+- This is a flat block, so there is no flat timing across a hierarchy to check.
 
 ## RTL freeze
 
 The RTL is frozen (`runs/rtl_freeze.rst`). The outline is fixed with it: die 164.646 x 104.490 um, core 160.326 x
 100.170 um from (2.160, 2.160), 52.02% starting utilization. The floorplan stage takes these figures as input and
 `make check` fails a database whose die or core differs. Later changes to the function go through `eco/` and `make eco`
-only.
+only. Release 1.1 changed the RTL of the 16-word delay lines for power without changing any output bit; the change and
+the power figure that it answers are recorded in `runs/power_recovery.rst`, and the starting utilization is now 52.82%.
 
 ## Tools
 
@@ -112,6 +150,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 | `make eco-xcheck` | the four-state check on the ECO's patched RTL |
 | `make picture`, `make picture-routed` | the layout pictures in `runs/` from the placed and the routed database (`PICTURE_ODB`) |
 | `make scan-sim` | shifts a pattern through all 12 scan chains of a database (`SCAN_ODB`) |
+| `make power` | the flow's own power estimate of a database (`POWER_ODB`, default the clock-tree database) on the sustained workload: a gate-level run of the workload case, its SAIF and `report_power` at SS |
 | `make ci` | the landing checks (this is the test command): bank-conflict check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement, `signoff run --early` on the placed database, the floorplan and target checks and their failing inputs; about 9 minutes |
 | `make check` | holds the placed database to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from `tests/scenarios.py` |
@@ -121,7 +160,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 A stage reruns when the content of its inputs changes. The recorded runs used the pinned thread counts: `THREADS=4` (the
 default) to placement and for the ECO, and 6 from the clock tree to the GDS, fixed in the Makefile. At those counts a
 rebuild gives the same database. Make `build/` a link to a scratch folder if you want the results outside the checkout.
-`make signoff` took 97 minutes in run `release-1.0`.
+`make signoff` took 100 minutes in run `release-1.1`.
 
 ## Layout of the repository
 
