@@ -28,7 +28,8 @@ ran the whole sign-off of both levels, the project's own checks on both database
 **SIGNOFF OPEN** at `ddc` (the frozen database) and **SIGNOFF OPEN** at `ddc_eco` (the ECO), with every check passed except the goals' setup and hold margins,
 which stand in `signoff/pending`; `signoff run --release`, where nothing may be open, therefore fails at both levels on
 those two goals. `runs/signoff.csv` holds sign-off's figures of both levels from the same build. Release 1.0 (commit
-44b4fb5, run `release-1.0`) stays buildable from its commit, and its figures stand beside the new ones below.
+44b4fb5, run `release-1.0`) stays buildable from its commit, and its figures stand beside the new ones below. The
+commits after 220b6fd change only documents and run records.
 
 | target | limit | 1.0 frozen | 1.0 ECO | 1.1 frozen (`ddc`) | 1.1 ECO (`ddc_eco`) |
 |---|---|---|---|---|---|
@@ -110,8 +111,9 @@ Open or weak:
   `signoff/pending`.
 - Hold at FF is +8.2 ps frozen and +1.6 ps after the ECO, against 10 ps. Both worst paths are shift paths between two
   clock-gate subtrees reached through the tree builder's delay buffers, which extraction reads 14 to 17 ps worse than
-  the estimates that the repair works on. Listed in `signoff/pending`. Run `route-margin` (`runs/power_recovery.rst`)
-  tries the next fix.
+  the estimates that the repair works on. Listed in `signoff/pending`. Run `route-margin` (`runs/power_recovery.rst`,
+  not in the flow) kept buffers LVT and repaired setup to 10 ps at global route, which gave +33.8 ps of setup but still
+  +8.9 ps of hold, now on a data path through split leaves.
 - The hold buffers rose from 3,223 to 3,801, mostly on shift paths.
 - The bin_quant stage keeps 313.5 ps of setup slack (310.3 ps after the ECO), just above the 300 ps reserve (437.3 ps in
   release 1.0).
