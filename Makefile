@@ -78,10 +78,29 @@ SDC_FILES := constraints/func.sdc constraints/common.sdc
 cts: place
 	$(call stage,cts,$(BUILD)/placed.odb flow/cts.tcl $(SDC_FILES) $(COMMON),$(ROUTE_OPENROAD) flow/cts.tcl,$(BUILD)/cts.odb)
 
+# Hold repair on extracted wires, in rounds of extraction and repair
+# Each round extracts in a session of its own, because extraction drops the router's patches from the database in
+# memory. A repair that stops on a pin without access point (status 3) starts again, at most three times.
+# $(1) folder, $(2) file prefix, $(3) start database, $(4) its router report, $(5) result, $(6) OpenROAD command
+FIX_ROUNDS := 2
+fix_run = ( from=$(3); drc=$(4); for round in $$(seq $(FIX_ROUNDS)); do \
+  name=$(2)$$round; result=$(1)/$$name.odb; [ $$round -lt $(FIX_ROUNDS) ] || result=$(5); \
+  BUILD_DIR=$(1) EXTRACT_ODB=$$from EXTRACT_SPEF=$(1)/$$name.spef $(6) flow/extract.tcl || exit 1; \
+  rm -f $(1)/$${name}_access_nets.txt; \
+  for attempt in 1 2 3; do \
+    BUILD_DIR=$(1) FIX_NAME=$$name FIX_START=$$from FIX_SPEF=$(1)/$$name.spef FIX_START_DRC=$$drc \
+      FIX_RESULT=$$result $(6) flow/hold_fix.tcl; \
+    status=$$?; [ $$status -eq 3 ] || break; echo "$$name: attempt $$attempt stopped on pins without access point"; \
+  done; [ $$status -eq 0 ] || exit 1; \
+  from=$$result; drc=$(1)/$${name}_drc.rpt; \
+  done )
+FIX_INPUTS := flow/hold_fix.tcl flow/extract.tcl flow/reroute.tcl $(SDC_FILES) $(COMMON)
+
 route: cts
 	$(call stage,groute,$(BUILD)/cts.odb flow/groute.tcl $(SDC_FILES) $(COMMON),$(ROUTE_OPENROAD) flow/groute.tcl,$(BUILD)/groute.odb)
 	$(call stage,droute,$(BUILD)/groute.odb flow/droute.tcl $(SDC_FILES) $(COMMON),$(ROUTE_OPENROAD) flow/droute.tcl,$(BUILD)/routed.odb)
-	$(call stage,final,$(BUILD)/routed.odb flow/final.tcl $(SDC_FILES) $(COMMON),$(ROUTE_OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
+	$(call stage,fix,$(BUILD)/routed.odb $(FIX_INPUTS),$(call fix_run,$(BUILD),fix,$(BUILD)/routed.odb,$(BUILD)/droute_drc.rpt,$(BUILD)/fixed.odb,$(ROUTE_OPENROAD)),$(BUILD)/fixed.odb)
+	$(call stage,final,$(BUILD)/fixed.odb flow/final.tcl $(SDC_FILES) $(COMMON),$(ROUTE_OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
 
 gds: route
 	$(call stage,gds,$(BUILD)/final.def flow/gds.py,klayout -b -r flow/gds.py -rd build_dir=$(BUILD),$(BUILD)/final.gds)

@@ -28,7 +28,7 @@ define eco_stage
 	fi
 endef
 
-.PHONY: eco eco-source eco-synth eco-place eco-gds eco-xcheck
+.PHONY: eco eco-source eco-synth eco-place eco-fix eco-gds eco-xcheck
 
 eco: eco-gds
 
@@ -62,9 +62,13 @@ ECO_PATCH_RUN = rm -f $(ECO_DIR)/eco_access_nets.txt && for attempt in $$(seq $(
   status=$$?; [ $$status -eq 3 ] || exit $$status; echo "eco: attempt $$attempt stopped on pins without access point"; \
   done; exit 1
 eco-place: eco-synth
-	$(call eco_stage,eco,$(ECO_START) $(ECO_DIR)/synth.v flow/eco.tcl flow/scan.tcl $(SDC_FILES) $(COMMON),$(ECO_PATCH_RUN),$(ECO_DIR)/final.odb)
+	$(call eco_stage,eco,$(ECO_START) $(ECO_DIR)/synth.v flow/eco.tcl flow/scan.tcl flow/reroute.tcl $(SDC_FILES) $(COMMON),$(ECO_PATCH_RUN),$(ECO_DIR)/patched.odb)
 
-eco-gds: eco-place
+# Repair hold on the extracted wires of the patched database, as the frozen flow does
+eco-fix: eco-place
+	$(call eco_stage,eco_fix,$(ECO_DIR)/patched.odb $(FIX_INPUTS),$(call fix_run,$(ECO_DIR),eco_fix,$(ECO_DIR)/patched.odb,$(ECO_DIR)/eco_drc.rpt,$(ECO_DIR)/final.odb,THREADS=$(ECO_THREADS) $(ECO_OPENROAD)),$(ECO_DIR)/final.odb)
+
+eco-gds: eco-fix
 	$(call eco_stage,eco_gds,$(ECO_DIR)/final.def flow/gds.py,klayout -b -r flow/gds.py -rd build_dir=$(ECO_DIR),$(ECO_DIR)/final.gds)
 
 # Four-state check of the patched RTL

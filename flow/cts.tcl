@@ -435,12 +435,14 @@ set hold_margin 15
 # workload, and the setup repair below restored the 15 ps margin in seconds. Flops, clock gates and the tree keep
 # their flavour, and so do the ring clock's delay buffers and the XOR, XNOR and half-adder cells, whose RVT views at
 # FF and SS have different arcs (STA-1111), so that a session holding both corners would time them wrongly at one.
+# Buffers and inverters stay LVT too. In run route-power the RVT buffers on the delay lines' high-fanout select nets
+# left 3.4 ps of setup after routing, which the global-route repair could not win back.
 # The cells are chosen on the slack before any swap, since each swap would otherwise update the timing.
 set vt_swaps 0
 set slow_cells {}
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
-  if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|DLL|TAP|FILL|DECAP|XOR|XNOR|HA)} $master]} continue
+  if {![string match *_ASAP7_75t_L $master] || [regexp {^(DFF|SDF|ICG|DLL|TAP|FILL|DECAP|XOR|XNOR|HA|BUF|INV)} $master]} continue
   if {[regexp {^(clkbuf|delaybuf|ring_clk_delay)} [get_full_name $cell]]} continue
   set worst 1e9
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {

@@ -1,6 +1,7 @@
 # Rounding ECO on the routed database
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/reroute.tcl
 set_thread_count $threads
 suppress_message STA 1212
 if {![info exists ::env(ECO_START)]} {
@@ -548,21 +549,6 @@ foreach inst [$block getInsts] {
 }
 say $report "fill_cells_taken_out $fillers"
 
-# Legalize only the cells that are not frozen
-# Every other cell is locked for the legalizer and placed again after it.
-proc legalize_new_cells {new} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 set new_set {}
 foreach inst $new_cells {
   dict set new_set $inst 1
@@ -681,146 +667,12 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 # Keep the frozen wires and route the touched nets
 say $report "nets_touched [dict size $touched_nets]"
 set rerouted {}
-proc destroy_wires {names} {
-  global block rerouted
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set rerouted $name 1
-    incr count
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  return $count
-}
 set destroyed [destroy_wires [dict keys $touched_nets]]
-
-# Find frozen wires split on a pin away from its access point
-# The router cuts its wires at the edges of its tiles. A piece that ends on a pin's metal, with the pin's access point
-# beyond that edge, stops a later route with DRT-1231 (a pin without access point) as soon as a tile edge falls between
-# the two, so those nets are routed afresh too.
-set grid [$block getGCellGrid]
-set grid_x {}
-set grid_y {}
-foreach x [$grid getGridX] {
-  dict set grid_x $x 1
-}
-foreach y [$grid getGridY] {
-  dict set grid_y $y 1
-}
-set decoder [odb::dbWireDecoder]
-set split_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  set ends {}
-  $decoder begin [$net getWire]
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode != $::odb::dbWireDecoder_POINT_EXT} continue
-    lassign [$decoder getPoint_ext] x y extension
-    if {$extension == 0 && ([dict exists $grid_x $x] || [dict exists $grid_y $y])} {
-      lappend ends [list [[$decoder getLayer] getName] $x $y]
-    }
-  }
-  if {![llength $ends]} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] origin_x origin_y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set points {}
-    foreach access [$iterm getPrefAccessPoints] {
-      lassign [$access getPoint] x y
-      switch [$inst getOrient] {
-        R0 {lappend points [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]]}
-        MX {lappend points [list [expr {$origin_x + $x}] [expr {$origin_y + $height - $y}]]}
-        MY {lappend points [list [expr {$origin_x + $width - $x}] [expr {$origin_y + $y}]]}
-        R180 {lappend points [list [expr {$origin_x + $width - $x}] [expr {$origin_y + $height - $y}]]}
-      }
-    }
-    if {![llength $points]} continue
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry layer rect
-      foreach end $ends {
-        lassign $end end_layer x y
-        if {$end_layer eq [$layer getName] && [lsearch -exact $points [list $x $y]] < 0
-            && $x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
-          dict set split_nets [$net getName] 1
-        }
-      }
-    }
-  }
-}
-say $report "nets_split_on_pins [dict size $split_nets]"
-incr destroyed [destroy_wires [dict keys $split_nets]]
-
-# Take in the nets that stopped an earlier attempt
-set access_path $build_dir/eco_access_nets.txt
-if {[file exists $access_path]} {
-  set access_nets [lsort -unique [split [string trim [read_text $access_path]]]]
-  say $report "nets_from_earlier_attempts [llength $access_nets]"
-  incr destroyed [destroy_wires $access_nets]
-}
-
-# Route in rounds
-# After each round, the nets that the router names in its violations lose their wires and are routed again.
-set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock M5-$signal_top_layer
+set split_nets [split_pin_nets]
+say $report "nets_split_on_pins [llength $split_nets]"
+incr destroyed [destroy_wires $split_nets]
 set route_rounds 6
-set markers -1
-for {set round 1} {$round <= $route_rounds && $markers != 0} {incr round} {
-  set start [clock seconds]
-  file delete $build_dir/eco_drc.rpt
-  set route_log $build_dir/eco_route_$round.log
-  set failed [catch {tee -file $route_log [list detailed_route -output_drc $build_dir/eco_drc.rpt \
-    -output_maze $build_dir/eco_maze.log -drc_report_iter_step 5 -verbose 1]} message]
-
-  # Stop on pins without access point
-  # The router keeps its half-finished state after DRT-1231, so the pins' nets are written down and the stage starts
-  # again in a new process (status 3, see eco/eco.mk).
-  if {$failed} {
-    set access_nets {}
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read_text $route_log]] {
-      set split [string last / $pin]
-      set owner [string range $pin 0 [expr {$split - 1}]]
-      set term [string range $pin [expr {$split + 1}] end]
-      if {$owner eq "PIN"} {
-        set net [[$block findBTerm $term] getNet]
-      } else {
-        set net [[[$block findInst $owner] findITerm $term] getNet]
-      }
-      if {[dict exists $rerouted [$net getName]]} {
-        error "eco: pin $pin has no access point on net [$net getName], which was already routed afresh"
-      }
-      lappend access_nets [$net getName]
-    }
-    if {![llength $access_nets]} {
-      error "eco: detailed routing failed in round $round: $message"
-    }
-    set channel [open $access_path a]
-    puts $channel [join $access_nets \n]
-    close $channel
-    say $report "route_round_$round stopped on pins without access point, nets [join $access_nets { }]"
-    close $report
-    exit 3
-  }
-
-  # Route again the nets named in violations
-  set markers 0
-  set named {}
-  if {[file exists $build_dir/eco_drc.rpt]} {
-    set drc [read_text $build_dir/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} $drc]
-    foreach {- name} [regexp -all -inline {net:(\S+)} $drc] {
-      dict set named $name 1
-    }
-  }
-  say $report [format "route_round_%d nets_destroyed %d violations %d nets_named %d seconds %d" $round $destroyed \
-    $markers [dict size $named] [expr {[clock seconds] - $start}]]
-  if {$markers > 0 && $round < $route_rounds} {
-    set destroyed [destroy_wires [dict keys $named]]
-  }
-}
+set markers [route_in_rounds eco $destroyed $route_rounds]
 set signal_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
@@ -856,9 +708,7 @@ if {$unrouted > 0} {
 if {$markers > 0} {
   lappend failures "$markers detailed routing violations after $route_rounds rounds"
 }
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/patched.odb
 
 # Count the changes against the frozen cells
 set added 0

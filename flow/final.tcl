@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 suppress_message STA 1212
-read_db $build_dir/routed.odb
+read_db $build_dir/fixed.odb
 set block [ord::get_db_block]
 set failures {}
 
@@ -44,7 +44,7 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
   lappend failures "$unrouted nets have no wires"
 }
-set markers [regexp -all -line {^\s*violation type:} [read_text $build_dir/droute_drc.rpt]]
+set markers [regexp -all -line {^\s*violation type:} [read_text $build_dir/fixed_drc.rpt]]
 if {$markers > 0} {
   lappend failures "$markers detailed routing violations"
 }

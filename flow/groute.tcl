@@ -58,13 +58,15 @@ say $report "routed_hold_wns_ff_ps [slack_ps FF min]"
 
 # Repair what the routed wires broke
 # Moved and new cells are routed again incrementally, and the router still stops on overflow. Hold keeps the tree's
-# 15 ps margin, because flat timing of the whole chip reads hold inside a block a few ps worse than the block alone,
-# and extracted wires read it about 4 ps worse than the global routes.
+# 15 ps margin, because flat timing of the whole chip reads hold inside a block a few ps worse than the block alone.
+# Setup is repaired to 10 ps, the specification's margin, since a repair to 0 ps left 3.4 ps after extraction in run
+# route-power.
 set hold_margin 15
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 1e-12 * $hold_margin} {
+set setup_margin 10
+if {[sta::worst_slack_cmd max] < 1e-12 * $setup_margin || [sta::worst_slack_cmd min] < 1e-12 * $hold_margin} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_connect

@@ -1,0 +1,215 @@
+# Hold repair on extracted wires
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/reroute.tcl
+set_thread_count $threads
+suppress_message STA 1212
+
+# Round, start, parasitics and result
+set stage $::env(FIX_NAME)
+set start_odb $::env(FIX_START)
+set start_spef $::env(FIX_SPEF)
+set start_drc $::env(FIX_START_DRC)
+set result_odb $::env(FIX_RESULT)
+read_db $start_odb
+set block [ord::get_db_block]
+set report [open $build_dir/$stage.rpt w]
+proc say {channel line} {
+  global stage
+  puts $channel $line
+  puts "$stage: $line"
+}
+say $report "start $start_odb"
+
+# Views at the slow and fast corners
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {LVT SLVT RVT} {
+    foreach lib [cell_libs $vt $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_estimates
+set_routing_layers -clock M5-$signal_top_layer
+read_spef $start_spef
+
+# Time the shift paths between the clocks too
+# With both clocks from the tester, shift mode times hold between clk and ring_clk, which func.sdc leaves out.
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+proc slack_ps {corner side} {
+  return [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]]
+}
+say $report "extracted_setup_wns_ss_ps [slack_ps SS max]"
+say $report "extracted_hold_wns_ss_ps [slack_ps SS min]"
+say $report "extracted_hold_wns_ff_ps [slack_ps FF min]"
+
+# Endpoints short of the hold target
+# The clock tree and global-route stages repair hold to 15 ps on estimated wires, and extraction reads paths between
+# clock-gate subtrees and split leaves up to 17 ps worse. A round repairs only when some endpoint is under 12 ps at FF,
+# and then every register or macro input under 14 ps gets a buffer, which leaves 4 ps for the wires of the new buffers
+# against the specification's 10 ps margin. Each round costs a detailed route, so one at 12 to 14 ps is skipped.
+set hold_trigger 12.0
+set hold_target 14.0
+set buffer_delay_ff 10.0
+set setup_cost_ss 25.0
+set setup_margin 10.0
+set hold_cell BUFx2_ASAP7_75t_L
+# The path ends are read before any other timing command, which would free them.
+set paths {}
+if {[sta::worst_slack_scene [sta::find_scene FF] min] < 1e-12 * $hold_trigger} {
+  set paths [find_timing_paths -path_delay min -scenes FF -slack_max $hold_target -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+}
+set short {}
+foreach path $paths {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {[dict exists $short $name]} continue
+  dict set short $name [list $pin [get_property $path slack]]
+}
+say $report "short_endpoints [dict size $short]"
+
+# Buffer each short endpoint at its pin
+# A buffer is inserted in front of the endpoint's pin for each 10 ps missing, while the endpoint's setup slack at SS
+# covers 25 ps a buffer and the specification's margin. Ports are left to the report.
+global_route -start_incremental
+set new_cells {}
+set touched_nets {}
+set buffers 0
+set left {}
+dict for {name entry} $short {
+  lassign $entry pin slack
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getInst] eq "NULL"} {
+    lappend left "$name port"
+    continue
+  }
+  set count [expr {int(ceil(($hold_target - $slack) / $buffer_delay_ff))}]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup eq "INF"} {
+    set setup 1e9
+  }
+  if {$setup < $setup_margin + $count * $setup_cost_ss} {
+    lappend left [format "%s hold %.1f setup %.1f" $name $slack $setup]
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  for {set index 0} {$index < $count} {incr index} {
+    dict set touched_nets [[$iterm getNet] getName] 1
+    set before [llength [$block getInsts]]
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list $x $y] \
+      -buffer_name hold_${stage}_$buffers -net_name hold_${stage}_net_$buffers
+    if {[llength [$block getInsts]] != $before + 1} {
+      error "$stage: no buffer inserted at $name"
+    }
+    dict set touched_nets [[$iterm getNet] getName] 1
+    incr buffers
+  }
+  puts [format "%s: %d buffers at %s, hold %.1f ps, setup %.1f ps" $stage $count $name $slack $setup]
+}
+foreach inst [$block getInsts] {
+  if {[string match hold_${stage}_* [$inst getName]]} {
+    dict set new_cells $inst 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set touched_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+say $report "hold_buffers_added $buffers"
+say $report "endpoints_left [llength $left]"
+foreach line $left {
+  say $report "left $line"
+}
+
+# Place and route the buffers
+# Fill, where the start has it, comes out for the legalizer and goes back after it. The frozen cells stay where they
+# are, and only the nets at the buffers lose their wires.
+set fill_masters {}
+foreach vt {L SL R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+set markers 0
+set rerouted {}
+if {$buffers > 0} {
+  set fill 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} {
+      odb::dbInst_destroy $inst
+      incr fill
+    }
+  }
+  legalize_new_cells $new_cells
+  if {$fill > 0} {
+    filler_placement $fill_masters
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $build_dir/${stage}_congestion.rpt
+  set destroyed [destroy_wires [dict keys $touched_nets]]
+  set split_nets [split_pin_nets]
+  say $report "nets_split_on_pins [llength $split_nets]"
+  incr destroyed [destroy_wires $split_nets]
+  set markers [route_in_rounds $stage $destroyed 6]
+} else {
+  global_route -end_incremental
+  if {![file exists $start_drc]} {
+    error "$stage: no router report $start_drc"
+  }
+  file copy -force $start_drc $build_dir/${stage}_drc.rpt
+  set markers [regexp -all -line {^\s*violation type:} [read_text $start_drc]]
+}
+say $report "nets_rerouted [dict size $rerouted]"
+say $report "router_violations $markers"
+
+# Check and write the result
+set failures {}
+if {[catch {check_placement -verbose -report_file_name $build_dir/${stage}_placement.rpt} message]} {
+  lappend failures "placement: $message"
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+say $report "unrouted_nets $unrouted"
+if {$unrouted > 0} {
+  lappend failures "$unrouted nets have no wires"
+}
+if {$markers > 0} {
+  lappend failures "$markers detailed routing violations"
+}
+write_db $result_odb
+set stem [file rootname $result_odb]
+write_def $stem.def
+write_verilog $stem.v
+# Keep the router's report beside the result
+# The router writes no report when it leaves no violation.
+if {[file exists $build_dir/${stage}_drc.rpt]} {
+  file copy -force $build_dir/${stage}_drc.rpt ${stem}_drc.rpt
+} else {
+  close [open ${stem}_drc.rpt w]
+}
+foreach failure $failures {
+  say $report "FAIL $failure"
+}
+say $report "checks_failed [llength $failures]"
+close $report
+if {[llength $failures]} {
+  error "$stage: [llength $failures] checks failed"
+}
