@@ -7,17 +7,7 @@ set block [ord::get_db_block]
 
 # Views at the slow and fast corners
 # Setup is repaired at SS and hold at both, so one session holds both corners.
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {LVT SLVT RVT} {
-    foreach lib [cell_libs $vt $corner] {
-      read_liberty -corner $corner $lib
-    }
-  }
-  foreach lib $macro_libs {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_views
 read_sdc constraints/func.sdc
 set_estimates
 set_cell_limits

@@ -35,17 +35,7 @@ proc is_filler {master} {
 }
 
 # Views at the slow and fast corners
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {LVT SLVT RVT} {
-    foreach lib [cell_libs $vt $corner] {
-      read_liberty -corner $corner $lib
-    }
-  }
-  foreach lib $macro_libs {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_views
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -525,6 +515,48 @@ foreach candidate [lsort -integer -index 3 $candidates] {
 if {$stitched != 2 * $scan_chains} {
   error "eco: only $stitched of [llength $new_flops] new flops stitched"
 }
+
+# Buffer the long scan connections
+# A chain's nearest place can lie 40 um from the new flop, and the scan wire then loads the driving flop's functional
+# output. In run eco-fix such a wire took 26 ps of setup from a functional path out of the driving flop. Each scan input
+# more than 10 um from its driver gets a buffer beside the driver instead.
+proc place_distance {first second} {
+  lassign [$first getLocation] first_x first_y
+  lassign [$second getLocation] second_x second_y
+  return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+}
+set scan_buffers 0
+set scan_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set scan_inputs {}
+foreach flop $new_flops {
+  lappend scan_inputs [$flop findITerm SI]
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_inputs $iterm
+    }
+  }
+}
+foreach scan_input $scan_inputs {
+  set net [$scan_input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [place_distance $driver [$scan_input getInst]] <= [ord::microns_to_dbu 10]} continue
+  set buffer [odb::dbInst_create $block $scan_buffer_master scan_eco_buffer_$scan_buffers]
+  set buffered [odb::dbNet_create $block scan_eco_net_$scan_buffers]
+  $scan_input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $scan_input connect $buffered
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  incr scan_buffers
+}
+say $report "scan_buffers $scan_buffers"
 
 # Collect the touched nets
 set touched_nets {}

@@ -55,17 +55,7 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # Timing with extracted wires
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {LVT SLVT RVT} {
-    foreach lib [cell_libs $vt $corner] {
-      read_liberty -corner $corner $lib
-    }
-  }
-  foreach lib $macro_libs {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_views
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 define_process_corner -ext_model_index 0 X

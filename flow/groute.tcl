@@ -6,17 +6,7 @@ read_db $build_dir/cts.odb
 set block [ord::get_db_block]
 
 # Views at the slow and fast corners
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {LVT SLVT RVT} {
-    foreach lib [cell_libs $vt $corner] {
-      read_liberty -corner $corner $lib
-    }
-  }
-  foreach lib $macro_libs {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_views
 
 # Constraints with the tree built
 set ::clock_tree_built 1

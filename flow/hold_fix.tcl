@@ -21,17 +21,7 @@ proc say {channel line} {
 say $report "start $start_odb"
 
 # Views at the slow and fast corners
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {LVT SLVT RVT} {
-    foreach lib [cell_libs $vt $corner] {
-      read_liberty -corner $corner $lib
-    }
-  }
-  foreach lib $macro_libs {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_views
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

@@ -85,6 +85,22 @@ proc read_views {{corner SS} {with_lef 1}} {
   }
 }
 
+# Views at the slow and fast corners, for a session that repairs or reports both
+proc read_corner_views {} {
+  global macro_libs
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach vt {LVT SLVT RVT} {
+      foreach lib [cell_libs $vt $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach lib $macro_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # Parasitic estimates and routing layers for placement
 proc set_estimates {} {
   global platform_dir signal_bottom_layer signal_top_layer clock_bottom_layer
