@@ -273,12 +273,13 @@ Each check that the project writes was run once on an input that it must reject.
 Mutants
 -------
 
-Sign-off's mutants check plays every run on mutants of the RTL drawn with its default seed. In the last run the runs
-caught all 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. The tool proved six more
-equivalent and replaced them, among them the quarter-turn output register of the split lane loaded in every cycle.
-Two mutants survive, and neither can change an output at the nominal clock periods, so no case can catch them. Their
-numbers move from run to run with the count of mutants that the tool proves equivalent (96 and 103 in another run
-on the same sources), so the place in the RTL identifies a survivor.
+Sign-off's mutants check plays every run on mutants of the RTL drawn with its default seed. In the last runs (run
+``release-1.1`` and the sign-off of ``route-fix``) the runs caught all 30 mutants drawn over all modules and 17 of the
+20 drawn in control logic, and the tool proved four more equivalent and replaced them. Three mutants survive, and none
+can change an output at the nominal clock periods, so no case can catch them. Their numbers move from run to run with
+the count of mutants that the tool proves equivalent (96 and 103 in a run on the sources of release 1.0, where the
+tool proved the split lane's output register loaded in every cycle equivalent and drew no mutant 100), so the place in
+the RTL identifies a survivor.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +293,10 @@ on the same sources), so the place in the RTL identifies a survivor.
        last twiddle stage (``u_fft.u_twiddle3``)
      - equivalent, because the stage's output is invalid and the commutator after it is idle whenever the register
        differs
+   * - 100
+     - ``rtl/split_lane.sv:167``, ``stage_valid[2]`` stuck at 1 as the enable of the rotated output ``y_re``, ``y_im`` of
+       split lane 1
+     - equivalent, because the first IFFT stage reads the lane's output only in cycles in which ``y_valid`` is 1
    * - 105
      - ``rtl/ring_registers.sv:87``, ``load_taken`` stuck at 1 as the enable of ``shadow_control``
      - equivalent at the nominal clocks, because the clk domain captures the shadows before the next ring edge
@@ -303,6 +308,15 @@ and the mutant's ``out_re`` takes a word that the RTL never writes. That word st
 overwrites it. Until then ``out_valid`` is 0, and the depth-1 commutator that follows, the only reader of ``out_re``,
 is idle, because the same reset cleared its busy flag and only a valid word at time 0 starts it again.
 
+With mutant 100, lane 1 reloads ``y_re`` and ``y_im`` from ``split_re``, ``split_im`` and ``block_quarter`` at every
+edge instead of only at the edges where ``stage_valid[2]`` is 1. Both load at those edges, and ``y_valid`` is
+``stage_valid[2]`` one edge later, so the two agree in every cycle with ``y_valid`` at 1. The only reader is the first
+IFFT stage (``u_ifft.u_butterfly1``, no delay line), whose output registers load only while it is active, that is in the
+cycle of ``in_first`` (``y_first`` with ``y_valid``) and the 31 cycles after it. The bin buffer's read sequence keeps
+``rd_valid`` at 1 for 32 cycles from every ``rd_first``, and a new read start inside that run restarts it with a new
+first, so ``y_valid``, four edges later, is 1 in every active cycle of that stage. The same reset clears both counters.
+The differential bench below, run on a scratch copy with this mutation, confirms it; no proof was made for it.
+
 With mutant 105, ``shadow_control`` follows R0 at every ring edge instead of holding the value of the last taken load.
 The clk domain reads the shadows only at its capture edge, the third clk edge after the ring edge of the load and so at
 most 2.67 ns later (3.56 ns if a synchronizer resolves one edge late). R0 can change first at the next ring edge, 5 ns
@@ -311,14 +325,16 @@ capture comes later. The mutant shows only when three clk periods exceed one rin
 than 1.67 ns, which neither the specification nor the bench allows. The ``+case=ring`` run already shifts in the ring
 cycle after a load and loads again before the status returns.
 
-Both answers were checked on scratch copies of the RTL with the mutation applied:
+The answers were checked on scratch copies of the RTL with the mutation applied:
 
-- Each copy passes all eleven runs.
+- The copies for 97 and 105 pass all eleven runs.
 - A differential bench ran each copy beside the RTL for 2,000,000 clk cycles with four seeds, with loads on 8% of the
   ring edges, shifts on 50%, and resets of either domain at random points. No output differed, while the mutated
-  register differed from the RTL in 287,600 to 288,300 ring cycles (105) and 63,200 to 66,700 clk cycles (97, none of
-  them with the twiddle output valid or the commutator active). With ``clk`` at 1.68 ns the same bench sees mutant 105
-  on the ``bb_`` outputs and on ``ring_dout``, and at 1.60 ns it does not.
+  register differed from the RTL in 287,600 to 288,300 ring cycles (105), 63,200 to 66,700 clk cycles (97, none of
+  them with the twiddle output valid or the commutator active) and 131,500 to 136,000 clk cycles (100, none of them
+  with the first IFFT stage active). With ``clk`` at 1.68 ns the same bench sees mutant 105 on the ``bb_`` outputs and
+  on ``ring_dout``, and at 1.60 ns it does not. The copies for 97 and 105 were made from the sources of release 1.0,
+  whose twiddle stage and ring registers are those of release 1.1; the copy for 100 was made from release 1.1.
 - ABC's ``pdr`` proves that the last twiddle stage and its commutator, with and without mutant 97 side by side, every
   input free and a start of zeros, give the same commutator outputs in every cycle (94 s). With the enable taken from
   ``in_valid`` instead, the same miter fails in frame 5.

@@ -232,6 +232,48 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 58,318 / 8,378 and 58,753 / 8,428
      - release 1.1
 
+   * - ``fix-trial``
+     - 9
+     - hold repair on extracted wires, by hand, on the routed database of ``route-power``, one round; no sign-off
+     - +3.5
+     - 0
+     - +13.9 ps at FF, extracted
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - 367 buffers added
+     - hold on extracted wires
+   * - ``fix-trial-eco``
+     - 9
+     - the same on the ECO database of ``eco-power`` (with fill); no sign-off
+     - +3.0
+     - 0
+     - +13.9 ps at FF, extracted
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - 372 buffers added
+     - hold on extracted wires
+   * - ``route-fix``
+     - 9
+     - clock tree to GDS on the ``route-power`` placement with the fix stage, buffers kept LVT and 10 ps setup margin at
+       global route; whole sign-off (SIGNOFF PASS, then ``--record``)
+     - +35.2
+     - 0
+     - +14.1 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 58,805 / 8,414
+     - hold on extracted wires
+   * - ``eco-fix``
+     - 9
+     - ECO on ``route-fix`` with buffered long scan connections and the fix stage; whole sign-off
+     - +35.1
+     - 0
+     - +14.1 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 59,269 / 8,466
+     - hold on extracted wires
+
 Records:
 
 - ``ddc_first_placement.rst``: the first placement of the full RTL (``place-w10-abcbuf``).
@@ -251,3 +293,5 @@ Records:
 - ``power_recovery.rst``: standard-cell power cut for release 1.1 (``cts-clusters``, ``route-tree``, ``eco-tree``,
   ``cts-rvt``, ``route-power``, ``eco-power``, ``route-margin``).
 - ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean clone of 220b6fd (``release-1.1``).
+- ``hold_on_extracted_wires.rst``: hold repaired on the extracted wires after routing, setup margin restored
+  (``fix-trial``, ``fix-trial-eco``, ``route-fix``, ``eco-fix``).
