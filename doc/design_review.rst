@@ -146,7 +146,7 @@ any of it was built.
      - An ICGx1 driving a 25 fF fakeram clock pin gives about 290 ps of slew at SS and arrives about 67 ps after the facing
        flops at FF, so each of the 348 macro inputs needs about 70 ps more hold.
      - As R4-1. Each macro gets a leaf buffer of its own beside a register leaf.
-     - as R4-1; clock-pin slew in sign-off (41.3 ps at TT in run ``route-power``, was 59.1 ps)
+     - as R4-1; clock-pin slew in sign-off (41.4 ps at TT in run ``route-fix``, was 59.1 ps)
    * - R4-3
      - high
      - A commutator delay line gated by its stage's input valid freezes 16 words of one block in cycles 32 to 47 and
@@ -160,13 +160,13 @@ any of it was built.
        spend.
      - The goal bounds the standard-cell power (``power_mw`` less ``macro_power_mw``, at most 28.4 mW); the total is
        reported.
-     - sign-off's goals check at both levels (27.22 mW frozen and 27.36 mW after the ECO in runs ``route-power`` and ``eco-power``)
+     - sign-off's goals check at both levels (27.44 mW frozen and 27.59 mW after the ECO in runs ``route-fix`` and ``eco-fix``)
    * - R4-5
      - medium
      - Stitching each ECO flop at the nearest chain place puts one cluster's flops on one or two chains and unbalances
        the 12 chains.
      - Two new flops for every chain, each at the place of that chain nearest to it, preferably on its own clock leaf.
-     - ``make check`` on the ECO database (chains of 691 and 692 flops in run ``eco-power``), ``make scan-sim`` on it
+     - ``make check`` on the ECO database (chains of 691 and 692 flops in run ``eco-fix``), ``make scan-sim`` on it
 
 .. list-table:: Findings of the release 1.0 review
    :header-rows: 1
@@ -178,20 +178,21 @@ any of it was built.
      - covered by
    * - R3-1
      - Two mutants survive without a listed answer.
-     - Both are equivalent at the nominal clocks. The reasons and the scratch runs behind them are in the verification
-       plan, section Mutants.
+     - Both are equivalent at the nominal clocks, and so is a third that sign-off draws on the sources of release 1.1.
+       The reasons and the scratch runs behind them are in the verification plan, section Mutants.
      - sign-off's mutants check, with the survivors listed by their place in the RTL
    * - R3-2
      - The text named a chain's first flop as the cause of the port skew. Sign-off names
        ``u_real_split.g_lane[0].u_lane.saturated``, 41.1 ps after the mean.
      - That register sits two buffers below a clock gate. The tree script now raises late port registers one level at
        a time, never past a gate.
-     - sign-off's clocks check (port skew 35.7 ps in run ``route-power``, was 41.1 ps)
+     - sign-off's clocks check (port skew 35.8 ps in run ``route-fix``, was 41.1 ps)
    * - R3-3
      - The lock read N/A inside ``make signoff``.
      - Release 1.1 was built from a clean clone placed beside the locked limits.
-     - run ``release-1.1``
+     - runs ``release-1.1`` and ``release-1.1b``
    * - R3-4
      - The ECO's restart after DRT-1231 had run only in a harness.
      - The release run records whether it restarted.
-     - runs ``eco-power`` and ``release-1.1``: neither met DRT-1231, so the restart was not exercised there either
+     - runs ``eco-power``, ``release-1.1``, ``eco-fix`` and ``release-1.1b``: none met DRT-1231, so the restart was
+       not exercised there either

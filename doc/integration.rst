@@ -106,7 +106,7 @@ Clock insertion delay
 Balance the chip's clock tree to the block's mean insertion delay. The figures are measured from each clock pin to the
 clock pins of the block's registers and macros, on the extracted layout with the 5% derates (earliest with the early
 derate, latest with the late one). They come from ``scripts/boundary_timing.tcl`` on the frozen database of release 1.1
-(run ``route-power``, the same database as run ``release-1.1``) with sign-off's extraction.
+(run ``route-fix``) with sign-off's extraction.
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -118,24 +118,24 @@ derate, latest with the late one). They come from ``scripts/boundary_timing.tcl`
      - latest
    * - ``clk``
      - SS
-     - 307.9
-     - 246.4
-     - 378.4
+     - 305.9
+     - 243.4
+     - 379.3
    * - ``clk``
      - FF
-     - 175.5
-     - 140.8
-     - 218.9
+     - 174.2
+     - 139.1
+     - 219.5
    * - ``ring_clk``
      - SS
-     - 317.7
-     - 294.1
-     - 342.7
+     - 317.0
+     - 293.5
+     - 341.8
    * - ``ring_clk``
      - FF
-     - 178.0
-     - 165.0
-     - 192.1
+     - 177.5
+     - 164.6
+     - 191.4
 
 Each macro clock pin hangs on a leaf buffer of its own, driven from the parent of the nearest register leaf, so the
 macros are clocked at the level of the registers beside them, and no macro clock passes a clock gate. The ``ring_clk``
@@ -148,7 +148,7 @@ Port timing
 
 Each port is driven in the constraints by a BUFx4_ASAP7_75t_R, and each output loads 4 fF, except the ``bb_`` outputs at
 10 fF. Every port has a BUFx4 of its own inside the block. The worst slack at SS, against the budgets above and counted
-from the mean clock arrival, is given below for the frozen database of release 1.1 (run ``route-power``). The port
+from the mean clock arrival, is given below for the frozen database of release 1.1 (run ``route-fix``). The port
 registers on ``clk`` arrive within 36 ps of the mean at SS (port skew in sign-off), against the 44 ps allowed.
 
 .. list-table:: Worst slack at the ports, func mode (ps)
@@ -158,35 +158,35 @@ registers on ``clk`` arrive within 36 ps of the mean at SS (port skew in sign-of
      - setup at SS
      - hold at FF
    * - ``adc_data`` inputs
-     - +272.7
-     - +25.8
-   * - ``cr_err``, ``cr_err_valid`` inputs
-     - +66.1
-     - +16.9
-   * - ``ring_din``, ``ring_shift``, ``ring_load`` inputs
-     - +1,774.4
-     - +12.2
-   * - ``scan_in`` inputs
-     - +272.5
+     - +284.4
      - +21.9
+   * - ``cr_err``, ``cr_err_valid`` inputs
+     - +68.9
+     - +17.7
+   * - ``ring_din``, ``ring_shift``, ``ring_load`` inputs
+     - +1,857.8
+     - +18.3
+   * - ``scan_in`` inputs
+     - +283.6
+     - +22.7
    * - ``bb_`` outputs
-     - +111.6
-     - +49.2
+     - +112.2
+     - +46.2
    * - ``ring_dout`` outputs
-     - +2,275.7
-     - +53.7
+     - +2,315.2
+     - +48.9
    * - ``scan_out`` outputs
-     - +327.6
-     - +50.9
+     - +350.6
+     - +47.5
 
 Power and supply
 ----------------
 
-Sign-off counts 96.9 mW at SS for the sustained workload (one sample per cycle), 69.7 mW of it in the 14 macros and
-27.2 mW in the standard cells (97.1 and 27.4 mW after the ECO). The macro figure is each fakeram view's own power plus
+Sign-off counts 97.2 mW at SS for the sustained workload (one sample per cycle), 69.7 mW of it in the 14 macros and
+27.4 mW in the standard cells (97.3 and 27.6 mW after the ECO). The macro figure is each fakeram view's own power plus
 the specification's 1.2 mW for each 64x21 macro and 2.5 mW for each 64x64 macro, and the views are typical only, so the
-power and the drop are estimates. The static drop is 2.01% on VDD and 1.88% on VSS against 3% for each rail (run
-``route-power``). The chip must feed the block at the bump pattern that the sign-off configuration lists under
+power and the drop are estimates. The static drop is 2.01% on VDD and 1.90% on VSS against 3% for each rail (run
+``route-fix``). The chip must feed the block at the bump pattern that the sign-off configuration lists under
 ``[power] sources``: VDD and VSS bumps on a 40 um checkerboard, each a 16 um pad over the M9 straps, fed at points on a
 2 um grid under each pad. At the chip, the block's drop adds to the drop of the chip's own grid.
 
@@ -213,7 +213,7 @@ scan ports are timed at 40% of the 10 ns period. The chains invert (SDFH scan fl
 shifted in comes out inverted after an odd number of flops. The chain order is written by the flow at placement and
 reordered along the clock tree's leaves after the tree is built.
 
-.. list-table:: Scan chains (run ``release-1.1``, and after the ECO)
+.. list-table:: Scan chains (run ``route-fix``, and after the ECO in run ``eco-fix``)
    :header-rows: 1
 
    * - chain
@@ -242,7 +242,8 @@ reordered along the clock tree's leaves after the tree is built.
      - one DLLx1, clocked by ``clk``, before the first ``ring_clk`` flop
 
 The ECO adds two flops to every chain, each at the place of that chain nearest to it and on its own clock leaf where
-one of the chain's places is there.
+one of the chain's places is there. A new flop more than 10 um from its neighbour in the chain reaches it through a
+buffer.
 
 ``make scan-sim`` shifts a pattern through every chain of a database in gate-level simulation and checks what comes out.
 
@@ -358,6 +359,6 @@ What the ECO changes at the boundary
 
 Nothing at the pins. ``[frozen]`` in the ECO's sign-off finds no change of ports, pins, pin order or outline, and the 14
 macros stay where they are. The pin order and the LEF are therefore the same for both databases. The GDS, netlists, SPEF
-and Liberty models differ, because the ECO adds 561 cells, removes 126 and reroutes 907 nets inside the block, and the
+and Liberty models differ, because the ECO adds 590 cells, removes 126 and reroutes 754 nets inside the block, and the
 ECO's clock-to-output and setup arcs may move by a few ps. Take the Liberty, SPEF and netlist of the database that you
 integrate. The scan chains grow from 689 and 690 to 691 and 692 flops.

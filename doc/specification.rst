@@ -582,7 +582,9 @@ run ``route-chains``). Taps and fill are not counted as placed cells.
      - 2,643
 
 Hold buffers are 5.5% of the placed cells. Most of them (1,711) delay the SRAM inputs, whose Liberty asks for about 50 ps
-of hold at every corner. The scan chains are ordered along the clock tree, so shift paths take 439 of them.
+of hold at every corner. The scan chains are ordered along the clock tree, so shift paths take 439 of them. The frozen
+database of release 1.1 (run ``route-fix``) places 58,805 cells, 4,284 of them hold buffers, and 364 of those come from
+the hold repair on extracted wires after routing.
 
 Floorplan
 ---------

@@ -53,7 +53,8 @@ register and delay-line registers among them. ``fix-trial-eco`` ran it on the EC
 which holds fill: hold at FF went from +0.8 to +13.9 ps with 372 buffers at 371 endpoints and 739 nets rerouted (969 s
 of detailed routing at 4 threads). Neither trial was signed off.
 
-``route-fix`` is the flow of commit c16c62b from the placement of ``route-power``, stage by stage:
+``route-fix`` is the flow of commit c16c62b from the placement of ``route-power``, stage by stage (the later commits
+only move the loading of the corner views into one procedure):
 
 .. code-block:: text
 
@@ -91,7 +92,8 @@ Sign-off of ``ddc_eco`` passes every check (``--record`` wrote its figures):
 
    setup_slack_ns=0.035137 hold_slack_ns=0.01406 cell_power_mw=27.591 power_mw=97.313 frozen_cells_moved_or_removed=126
 
-The bin_quant stage kept 359.0 ps of setup slack (329.6 ps in the first ECO run, with the unbuffered scan wires).
+The bin_quant stage kept 359.0 ps of setup slack in the ECO's report (329.6 ps in the first ECO run, with the
+unbuffered scan wires), and 359.5 ps in ``make targets``.
 
 .. list-table:: Sign-off figures before and after
    :header-rows: 1
@@ -134,5 +136,6 @@ the clock tree, where the buffers kept LVT make short paths faster.
 Not done or not checked: the fix stage times shift mode through the functional constraints with the clock-crossing
 hold exceptions lifted, not through ``scan_shift.sdc``; sign-off's shift-mode hold equals the functional one in these
 runs. The first trial's session stopped after writing its database, because its script was edited while OpenROAD was
-still reading it, and the first ECO trial crashed once on path ends freed by a later timing command, which the script
-now avoids. The DRT-1231 restart was again not met.
+still reading it. Its second round, run by hand, reported the figures above and was stopped before routing the three
+buffers that it chose at 13.9 and 14.0 ps, a round that the 12 ps trigger now skips. The first ECO trial crashed once on
+path ends freed by a later timing command, which the script now avoids. The DRT-1231 restart was again not met.
