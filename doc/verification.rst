@@ -273,13 +273,13 @@ Each check that the project writes was run once on an input that it must reject.
 Mutants
 -------
 
-Sign-off's mutants check plays every run on mutants of the RTL drawn with its default seed. In the last runs (run
-``release-1.1`` and the sign-off of ``route-fix``) the runs caught all 30 mutants drawn over all modules and 17 of the
-20 drawn in control logic, and the tool proved four more equivalent and replaced them. Three mutants survive, and none
-can change an output at the nominal clock periods, so no case can catch them. Their numbers move from run to run with
-the count of mutants that the tool proves equivalent (96 and 103 in a run on the sources of release 1.0, where the
-tool proved the split lane's output register loaded in every cycle equivalent and drew no mutant 100), so the place in
-the RTL identifies a survivor.
+Sign-off's mutants check plays every run on mutants of the RTL drawn with its default seed. In the runs on the sources
+of release 1.1 the runs caught all 30 mutants drawn over all modules and 17 or 18 of the 20 drawn in control logic, and
+the tool proved four or five more equivalent and replaced them. Three mutants can survive, and none can change an output
+at the nominal clock periods, so no case can catch them. The tool's own proof of mutant 100 ends in time in some runs
+and not in others: in run ``release-1.1b`` it proved 100 equivalent at ``ddc`` and left it a survivor at ``ddc_eco``.
+The numbers move from run to run with the count of mutants that the tool proves equivalent (96 and 103 in a run on the
+sources of release 1.0), so the place in the RTL identifies a survivor.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +315,9 @@ IFFT stage (``u_ifft.u_butterfly1``, no delay line), whose output registers load
 cycle of ``in_first`` (``y_first`` with ``y_valid``) and the 31 cycles after it. The bin buffer's read sequence keeps
 ``rd_valid`` at 1 for 32 cycles from every ``rd_first``, and a new read start inside that run restarts it with a new
 first, so ``y_valid``, four edges later, is 1 in every active cycle of that stage. The same reset clears both counters.
-The differential bench below, run on a scratch copy with this mutation, confirms it; no proof was made for it.
+The differential bench below, run on a scratch copy with this mutation, confirms it. A proof was tried and is
+undecided: ABC's ``pdr`` on a miter of the real split and the first IFFT stage, with and without the mutant, fed by a
+copy of the bin buffer's read sequence and free data, reached frame 9 and was stopped by its 40-minute limit.
 
 With mutant 105, ``shadow_control`` follows R0 at every ring edge instead of holding the value of the last taken load.
 The clk domain reads the shadows only at its capture edge, the third clk edge after the ring edge of the load and so at

@@ -273,6 +273,17 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0 router violations; DRC and LVS pass
      - 59,269 / 8,466
      - hold on extracted wires
+   * - ``release-1.1b``
+     - 9
+     - ``make signoff`` from a clean clone of fc73459 beside the locked limits: both databases to GDS, whole sign-off of
+       ``ddc`` and ``ddc_eco`` (SIGNOFF PASS at both), checks, views, then ``--release`` at both levels (SIGNOFF PASS)
+     - +35.2 / +35.1
+     - 0
+     - +14.1 / +14.1 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass at both levels
+     - 58,805 / 8,414 and 59,269 / 8,466
+     - release 1.1
 
 Records:
 
@@ -292,6 +303,7 @@ Records:
 - ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean clone of 44b4fb5 (``release-1.0``).
 - ``power_recovery.rst``: standard-cell power cut for release 1.1 (``cts-clusters``, ``route-tree``, ``eco-tree``,
   ``cts-rvt``, ``route-power``, ``eco-power``, ``route-margin``).
-- ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean clone of 220b6fd (``release-1.1``).
+- ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean clone of fc73459 (``release-1.1b``), and the first
+  build from 220b6fd (``release-1.1``).
 - ``hold_on_extracted_wires.rst``: hold repaired on the extracted wires after routing, setup margin restored
   (``fix-trial``, ``fix-trial-eco``, ``route-fix``, ``eco-fix``).
