@@ -339,6 +339,18 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0 router violations; DRC and LVS pass
      - 59,932 / 8,539
      - release 1.2
+   * - ``release-1.2``
+     - 9
+     - ``make signoff`` from a clean clone of 7c52cfc beside the locked limits: all three databases to GDS, SIGNOFF PASS
+       at ``ddc`` and ``ddc_eco``, SIGNOFF FAIL at ``ddc_metal`` on the record check alone (no ``signoff.csv`` row for
+       the level in that commit)
+     - +20.9 / +21.0 / +21.0
+     - 0
+     - +14.4 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass at all three levels
+     - 59,462 / 8,487 and 59,932 / 8,539
+     - release 1.2
 
 Records:
 
@@ -364,4 +376,4 @@ Records:
   (``fix-trial``, ``fix-trial-eco``, ``route-fix``, ``eco-fix``).
 - ``spare_cells.rst``: the spare groups in the frozen design, their reach and the name clash (``route-spares-tie``).
 - ``release_1_2.rst``: release 1.2, the spares, the rounding ECO and the metal-only change signed off stage by stage
-  (``route-spares``, ``eco-spares``, ``metal-spares``), and the clean-clone run ``release-1.2``.
+  (``route-spares``, ``eco-spares``, ``metal-spares``), and the clean-clone runs ``release-1.2`` and ``release-1.2b``.

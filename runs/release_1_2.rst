@@ -356,13 +356,32 @@ every short shift-mode endpoint was short in functional mode as well.
 CI ran from a fresh clone of commit 9e6451b with an empty ``HOME`` (``.ci/run``): 14 of 14 steps passed in 595 s,
 with the flow to the spare cells, ``--early`` at all three levels and the spare-group checks and their failing inputs.
 
-Clean-clone run
----------------
+Clean-clone runs
+----------------
 
 Run ``release-1.2``: one ``make signoff`` from a fresh clone of commit 7c52cfc beside the locked limits, with
-``build/`` a link to an empty folder under ``/var/cache``, started at 14:26 on 2026-12-25. Two earlier clean clones,
-of b6ecfa2 and 5faf7a1, were stopped on purpose before the ECO, to take the scan simulation's and the metal stage's
-fixes above. When this record was written (15:30) the run was in the hold repair on extracted wires. Its synthesized
-netlist and its placed, clock-tree, global-route and detailed-route databases compared equal byte for byte with those
-of run ``route-spares``. No clean-clone verdict and no ``signoff run --release`` result exist yet for release 1.2, so
-it is signed off stage by stage only; the clean-clone run is the next step.
+``build/`` a link to an empty folder under ``/var/cache``, at the pinned thread counts. Two earlier clean clones, of
+b6ecfa2 and 5faf7a1, were stopped on purpose before the ECO, to take the scan simulation's and the metal stage's fixes
+above, and a first clone of 7c52cfc was stopped by the end of a working session in the hold repair. This run ended with
+exit 2 after 9,141 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ddc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ddc_metal: run once with --record, and commit it
+   SIGNOFF FAIL ddc_metal (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   make signoff exit 2 after 9141 s
+
+Every check of the design passed at all three levels. The record check failed at ``ddc_metal`` because commit 7c52cfc
+holds no ``runs/signoff.csv`` rows for that level: they were written by the ``--record`` run of ``metal-spares`` and
+committed after it. The project's checks and views ran and passed on the frozen and ECO databases; on the metal
+database they did not run, because ``make signoff`` stops at the first failed level. The run's databases compare equal
+byte for byte with the stage-by-stage runs': synthesized netlist, placed, clock-tree, routed, repaired and final
+databases of ``route-spares``, and the patched, repaired and final databases of ``eco-spares``. The GDS files differ
+only in the date fields of their library and structure headers.
+
+The release commit is therefore the one that adds this record. Its flow is that of 7c52cfc and its
+``runs/signoff.csv`` carries the rows of all three levels. One ``make signoff`` from a fresh clone of it (run
+``release-1.2b``) follows.

@@ -20,7 +20,8 @@ edge, the bin buffer's two columns, the output buffer column). The power grid is
 
 ## Release 1.2
 
-Release 1.2 is commit 7c52cfc. It makes the block ready for metal-only fixes and proves that on one small change:
+Release 1.2 is the flow of commit 7c52cfc with the sign-off record of all three levels. It makes the block ready for
+metal-only fixes and proves that on one small change:
 
 - The base layers hold 40 spare groups of 15 LVT cells on an 8 x 5 grid, tied low, so that a later fix needs new metal
   only (`flow/spares.tcl`, specification section Spare cells). Adding them changes the frozen design's scripts, so
@@ -33,12 +34,14 @@ Release 1.2 is commit 7c52cfc. It makes the block ready for metal-only fixes and
 
 The stage-by-stage runs `route-spares`, `eco-spares` and `metal-spares` give **SIGNOFF PASS** at `ddc`, `ddc_eco` and
 `ddc_metal`, with every locked goal met and the project's own checks and views passing on all three databases, and their
-sign-off renewed `runs/signoff.csv` (`runs/release_1_2.rst`). One `make signoff` from a clean clone of 7c52cfc beside
-the locked limits (run `release-1.2`) was started in this session; its outcome and the `signoff run --release` runs are
-recorded in `runs/release_1_2.rst`. Until that record says SIGNOFF PASS at all three levels, release 1.2 is signed off
-stage by stage only. Releases 1.0 (commit 44b4fb5) and 1.1 (commit fc73459) stay buildable from their commits. The
-figures here come from the stage-by-stage runs of the flow of commit 7c52cfc (the frozen flow and the rounding ECO
-unchanged since b6ecfa2, the metal stage as committed); the commits after 7c52cfc change only documents and run records.
+sign-off renewed `runs/signoff.csv` (`runs/release_1_2.rst`). One `make signoff` from a clean clone of 7c52cfc (run
+`release-1.2`) gave SIGNOFF PASS at `ddc` and `ddc_eco`, and failed `ddc_metal` on the record check alone, because that
+commit has no `runs/signoff.csv` row for the level. The release commit is therefore the one that adds that record, and a
+clean-clone run of it (`release-1.2b`) follows; until `runs/release_1_2.rst` records SIGNOFF PASS at all three levels
+from it, release 1.2 is signed off stage by stage only. Releases 1.0 (commit 44b4fb5) and 1.1 (commit fc73459) stay
+buildable from their commits. The figures here come from the stage-by-stage runs of the flow of commit 7c52cfc (the
+frozen flow and the rounding ECO unchanged since b6ecfa2, the metal stage as committed); the commits after 7c52cfc
+change only documents and run records.
 
 | target | limit | 1.1 frozen | 1.1 ECO | 1.2 frozen (`ddc`) | 1.2 ECO (`ddc_eco`) | 1.2 metal (`ddc_metal`) |
 |---|---|---|---|---|---|---|
@@ -118,7 +121,7 @@ stripped group, a used spare and a spare flop outside the chains); the rounding 
 vias only; the hand-off views of all three databases, written and checked.
 
 Open or weak:
-- The clean-clone release run `release-1.2` and `signoff run --release` at the three levels: see
+- The clean-clone release run `release-1.2b` and `signoff run --release` at the three levels: see
   `runs/release_1_2.rst` for whether they completed.
 - Every row point lies within 16.1 um of a spare group, a little beyond the 15 um aimed at, where grid points fall on
   macros.
