@@ -356,6 +356,30 @@ every short shift-mode endpoint was short in functional mode as well.
 CI ran from a fresh clone of commit 9e6451b with an empty ``HOME`` (``.ci/run``): 14 of 14 steps passed in 595 s,
 with the flow to the spare cells, ``--early`` at all three levels and the spare-group checks and their failing inputs.
 
+Earlier releases rebuilt
+------------------------
+
+Releases 1.0 and 1.1 were built again from fresh clones of their commits with the installed tools (``make gds`` and
+then ``make eco``, at the pinned thread counts, beside the release 1.2 runs). Every database of both compares equal byte
+for byte with the release's own (``route-chains`` and ``eco-chains`` for release 1.0, ``route-fix`` and ``eco-fix``
+for release 1.1), and the GDS files differ only in their header dates. Sign-off was not run again on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - databases compared
+     - result
+     - wall time
+   * - 44b4fb5 (release 1.0)
+     - floorplan, grid, global placement, placed, clock tree, global route, routed, final; ECO final; both GDS
+     - equal
+     - 3,292 s
+   * - fc73459 (release 1.1)
+     - floorplan to final as above, hold repair round and repaired; ECO patched, repair round and final; both GDS
+     - equal
+     - 6,313 s
+
 Clean-clone runs
 ----------------
 

@@ -38,8 +38,8 @@ sign-off renewed `runs/signoff.csv` (`runs/release_1_2.rst`). One `make signoff`
 `release-1.2`) gave SIGNOFF PASS at `ddc` and `ddc_eco`, and failed `ddc_metal` on the record check alone, because that
 commit has no `runs/signoff.csv` row for the level. The release commit is therefore the one that adds that record, and a
 clean-clone run of it (`release-1.2b`) follows; until `runs/release_1_2.rst` records SIGNOFF PASS at all three levels
-from it, release 1.2 is signed off stage by stage only. Releases 1.0 (commit 44b4fb5) and 1.1 (commit fc73459) stay
-buildable from their commits. The figures here come from the stage-by-stage runs of the flow of commit 7c52cfc (the
+from it, release 1.2 is signed off stage by stage only. Releases 1.0 (commit 44b4fb5) and 1.1 (commit fc73459) were
+rebuilt from their commits with the installed tools, ECOs included, and every database equals the release's own. The figures here come from the stage-by-stage runs of the flow of commit 7c52cfc (the
 frozen flow and the rounding ECO unchanged since b6ecfa2, the metal stage as committed); the commits after 7c52cfc
 change only documents and run records.
 
