@@ -258,4 +258,5 @@ any of it was built.
        describe what is built.
      - Recorded as a change of the frozen design. Release 1.2 replaces release 1.1's frozen database, and ``ddc`` and
        ``ddc_eco`` are signed off again beside ``ddc_metal``.
-     - one ``make signoff`` from a clean clone of release 1.2 (``runs/release_1_2.rst``)
+     - one ``make signoff`` from a clean clone of release 1.2, run ``release-1.2b``: SIGNOFF PASS at all three levels
+       (``runs/release_1_2.rst``)

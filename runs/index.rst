@@ -351,6 +351,17 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0 router violations; DRC and LVS pass at all three levels
      - 59,462 / 8,487 and 59,932 / 8,539
      - release 1.2
+   * - ``release-1.2b``
+     - 9
+     - ``make signoff`` from a clean clone of 1c58d2f beside the locked limits: all three databases to GDS, SIGNOFF PASS
+       at ``ddc``, ``ddc_eco`` and ``ddc_metal``, checks, views, then ``--release`` at all three levels (SIGNOFF PASS)
+     - +20.9 / +21.0 / +21.0
+     - 0
+     - +14.4 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass at all three levels
+     - 59,462 / 8,487 and 59,932 / 8,539
+     - release 1.2
 
 Records:
 

@@ -4,7 +4,8 @@ Release 1.2
 Release 1.2 puts 40 spare groups into the base layers of the frozen design (``spare_cells.rst``) and proves the
 metal-only flow on one change, the no-estimate word, signed off as a third level, ``ddc_metal``. Adding the spares is a
 change of the frozen design's scripts, so release 1.2 replaces release 1.1's frozen database, and ``ddc`` and
-``ddc_eco`` are signed off again on the new one.
+``ddc_eco`` are signed off again on the new one. The release is commit 1c58d2f: one ``make signoff`` from a clean clone
+of it gives SIGNOFF PASS at all three levels (run ``release-1.2b``, below).
 
 Stage-by-stage runs
 -------------------
@@ -406,6 +407,50 @@ byte for byte with the stage-by-stage runs': synthesized netlist, placed, clock-
 databases of ``route-spares``, and the patched, repaired and final databases of ``eco-spares``. The GDS files differ
 only in the date fields of their library and structure headers.
 
-The release commit is therefore the one that adds this record. Its flow is that of 7c52cfc and its
-``runs/signoff.csv`` carries the rows of all three levels. One ``make signoff`` from a fresh clone of it (run
-``release-1.2b``) follows.
+The release commit is therefore 1c58d2f, which adds this record. Its flow is that of 7c52cfc and its
+``runs/signoff.csv`` carries the rows of all three levels.
+
+Run ``release-1.2b``: one ``make signoff`` from a fresh clone of commit 1c58d2f beside the locked limits, with
+``build/`` a link to an empty folder under ``/var/cache``, at the pinned thread counts. No stage was run by hand and
+nothing was taken from an earlier build. It ended with exit 0 after 7,835 s. ``signoff run --release`` then ran at each
+level on the same build, each with an output folder of its own, the frozen level's beside the ECO stage.
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ddc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ddc_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  lock    3 of 3 items passed (ddc; 2 of 2 at ddc_eco and ddc_metal)
+   check_floorplan: 115 passed, 0 failed     (clock-tree and final frozen databases, ECO database)
+   check_floorplan: 116 passed, 0 failed     (metal database, 11 spare cells listed as used)
+   run_spares_negative: stripped group, used spare and clocked spare flop all rejected
+   check_targets: 0 failed                   (bin_quant 388.4 ps frozen, 364.1 ps after the ECO and the metal change)
+   SCAN PASS, XCHECK PASS, VIEWS PASS (0 failed)   (all three)
+   make signoff exit 0 after 7835 s
+   signoff run signoff/ddc.toml --release        SIGNOFF PASS ddc: 29 passed
+   signoff run signoff/ddc_eco.toml --release    SIGNOFF PASS ddc_eco: 30 passed
+   signoff run signoff/ddc_metal.toml --release  SIGNOFF PASS ddc_metal: 30 passed
+
+The run's databases compare equal byte for byte with the stage-by-stage runs': the synthesized and final netlists and
+every frozen database from the floorplan to the final one (``route-spares``), the ECO's patched, repaired and final
+databases (``eco-spares``), and the metal change's final database, mapping, keep-outs and layer report
+(``metal-spares``). The GDS files differ only in their header dates. So every figure above is also this run's. The
+metal stage found the same 7 corner-spacing markers after its first route and none after the second.
+
+.. list-table:: Wall time of each stage in run ``release-1.2b``
+   :header-rows: 1
+
+   * - stage
+     - seconds
+   * - synthesis, floorplan, power grid
+     - 38, 8, 54
+   * - global placement, spares, placement
+     - 263, 1, 165
+   * - clock tree, global route, detailed route
+     - 384, 261, 1,115
+   * - hold repair on extracted wires, final, GDS
+     - 726, 109, 8
+   * - rounding ECO: copy, synthesis, edit and route, hold repair, GDS
+     - 5, 41, 942, 953, 7
+   * - metal change: copy, synthesis, map, route and splice, GDS, timing, layers
+     - 4, 43, 10, 244, 7, 122, 13

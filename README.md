@@ -20,7 +20,7 @@ edge, the bin buffer's two columns, the output buffer column). The power grid is
 
 ## Release 1.2
 
-Release 1.2 is the flow of commit 7c52cfc with the sign-off record of all three levels. It makes the block ready for
+Release 1.2 is commit 1c58d2f, signed off from a clean clone at all three levels. It makes the block ready for
 metal-only fixes and proves that on one small change:
 
 - The base layers hold 40 spare groups of 15 LVT cells on an 8 x 5 grid, tied low, so that a later fix needs new metal
@@ -32,16 +32,14 @@ metal-only fixes and proves that on one small change:
   `ddc_metal`.
 - The hold repair on extracted wires times shift mode through `scan_shift.sdc` in a session of its own.
 
-The stage-by-stage runs `route-spares`, `eco-spares` and `metal-spares` give **SIGNOFF PASS** at `ddc`, `ddc_eco` and
-`ddc_metal`, with every locked goal met and the project's own checks and views passing on all three databases, and their
-sign-off renewed `runs/signoff.csv` (`runs/release_1_2.rst`). One `make signoff` from a clean clone of 7c52cfc (run
-`release-1.2`) gave SIGNOFF PASS at `ddc` and `ddc_eco`, and failed `ddc_metal` on the record check alone, because that
-commit has no `runs/signoff.csv` row for the level. The release commit is therefore the one that adds that record, and a
-clean-clone run of it (`release-1.2b`) follows; until `runs/release_1_2.rst` records SIGNOFF PASS at all three levels
-from it, release 1.2 is signed off stage by stage only. Releases 1.0 (commit 44b4fb5) and 1.1 (commit fc73459) were
-rebuilt from their commits with the installed tools, ECOs included, and every database equals the release's own. The figures here come from the stage-by-stage runs of the flow of commit 7c52cfc (the
-frozen flow and the rounding ECO unchanged since b6ecfa2, the metal stage as committed); the commits after 7c52cfc
-change only documents and run records.
+One `make signoff` from a clean clone of 1c58d2f beside the locked limits (run `release-1.2b`) gives **SIGNOFF PASS** at
+`ddc`, `ddc_eco` and `ddc_metal`, with every locked goal met and the project's own checks and views passing on all three
+databases, and `signoff run --release` passes at all three levels (`runs/release_1_2.rst`). Its databases equal those of
+the stage-by-stage runs `route-spares`, `eco-spares` and `metal-spares` byte for byte, whose sign-off with `--record`
+renewed `runs/signoff.csv`, so the figures below are those runs' and this run's alike. A first clean clone, of 7c52cfc
+(run `release-1.2`), failed `ddc_metal` on the record check alone, because that commit did not yet hold the level's
+`signoff.csv` rows; 1c58d2f has the same flow and adds them. Releases 1.0 (commit 44b4fb5) and 1.1 (commit fc73459) were
+rebuilt from their commits with the installed tools, ECOs included, and every database equals the release's own.
 
 | target | limit | 1.1 frozen | 1.1 ECO | 1.2 frozen (`ddc`) | 1.2 ECO (`ddc_eco`) | 1.2 metal (`ddc_metal`) |
 |---|---|---|---|---|---|---|
@@ -112,17 +110,15 @@ is corrected to about 58,000 placed cells, and the spares add 600. The frozen da
 
 ## What is closed and what is open
 
-Closed, stage by stage: the specification, reference model and RTL (frozen), with the rounding change and the
-no-estimate word as patches; the self-checking testbench (11 runs, 12 in the metal copy) on the RTL and the netlists,
-with coverage and the mutant bars; equivalence, crossings, timing in both modes at SS, TT and FF with the 10 ps margins,
-clocks, electrical rules, routing, power, static IR drop, DRC and LVS at all three levels; the standard-cell power goal;
-the fixed outline, the macro clocks and the spare groups (`make check` rejects a changed outline, a gated macro clock, a
-stripped group, a used spare and a spare flop outside the chains); the rounding ECO; the metal-only change in metal and
-vias only; the hand-off views of all three databases, written and checked.
+Closed, by the clean-clone run `release-1.2b` and stage by stage: the specification, reference model and RTL (frozen),
+with the rounding change and the no-estimate word as patches; the self-checking testbench (11 runs, 12 in the metal
+copy) on the RTL and the netlists, with coverage and the mutant bars; equivalence, crossings, timing in both modes at
+SS, TT and FF with the 10 ps margins, clocks, electrical rules, routing, power, static IR drop, DRC and LVS at all three
+levels; the standard-cell power goal; the fixed outline, the macro clocks and the spare groups (`make check` rejects a
+changed outline, a gated macro clock, a stripped group, a used spare and a spare flop outside the chains); the rounding
+ECO; the metal-only change in metal and vias only; the hand-off views of all three databases, written and checked.
 
 Open or weak:
-- The clean-clone release run `release-1.2b` and `signoff run --release` at the three levels: see
-  `runs/release_1_2.rst` for whether they completed.
 - Every row point lies within 16.1 um of a spare group, a little beyond the 15 um aimed at, where grid points fall on
   macros.
 - The hold buffers are 4,337 (release 1.0: 3,223); 1,839 of them are at macro inputs. They are left for a later area job.
@@ -174,7 +170,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 A stage reruns when the content of its inputs changes. The recorded runs used the pinned thread counts: `THREADS=4` (the
 default) to placement and for the ECO, and 6 from the clock tree to the GDS, fixed in the Makefile. At those counts a
 rebuild gives the same database. Make `build/` a link to a scratch folder if you want the results outside the checkout.
-`make signoff` took 123 minutes for two levels in run `release-1.1b`.
+`make signoff` took 131 minutes for three levels in run `release-1.2b`.
 
 ## Layout of the repository
 
