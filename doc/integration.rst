@@ -208,12 +208,15 @@ Test
 ----
 
 All flops are in 12 scan chains (``scan_in[11:0]`` to ``scan_out[11:0]``), balanced to within one flop. In shift, hold
-``scan_en`` at 1, which also opens every clock gate, and run both clocks from the tester in phase at up to 100 MHz.
-``scan_en`` must settle at 1 before the first shift edge and stay there until after the last one: the ``scan_shift``
-constraints bound its wires to 40% of the period and check no hold on them, which rests on that. The
-scan ports are timed at 40% of the 10 ns period. The chains invert (SDFH scan flops have an inverted output), so a pattern
-shifted in comes out inverted after an odd number of flops. The chain order is written by the flow at placement and
-written again along the clock tree's leaves after the tree is built.
+``scan_en`` at 1, which also opens every clock gate, and run both clocks from the tester in phase at up to 100 MHz. Set
+``scan_en`` to 1 at least half a shift period (5 ns at 100 MHz) before the first shift edge of either clock, and keep it
+there until at least half a period after the last one. The ``scan_shift`` constraints bound its wires to 40% of the
+period and check no hold on them, which rests on this rule. The shift simulation checks its own stimulus against the
+rule with the assertion ``scan_en_protocol`` in ``tests/scan/scan_shift_tb.v``, and the run fails if ``scan_en`` is not
+1 at a shift edge or changes within half a period of one. The scan ports are timed at 40% of the 10 ns period. The
+chains invert (SDFH scan flops have an inverted output), so a pattern shifted in comes out inverted after an odd number
+of flops. The chain order is written by the flow at placement and written again along the clock tree's leaves after the
+tree is built.
 
 .. list-table:: Scan chains (run ``route-13f``, and after the ECO in run ``eco-13f``)
    :header-rows: 1

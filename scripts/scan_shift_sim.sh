@@ -9,15 +9,20 @@ odb=build/ddc/placed.odb
 ring_default=2500
 ring_delay=$ring_default
 breakage=""
+scan_en_fault=""
 seed=1
+work=""
 while [ $# -gt 0 ]; do
   case $1 in
     --odb) odb=${2:-}; shift 2 ;;
     --ring-delay) ring_delay=${2:-}; shift 2 ;;
     --break) breakage=${2:-}; shift 2 ;;
     --seed) seed=${2:-}; shift 2 ;;
+    --scan-en-fault) scan_en_fault=${2:-}; shift 2 ;;
+    --work) work=${2:-}; shift 2 ;;
     *)
       echo "usage: $0 [--odb DATABASE] [--ring-delay PS] [--break cut|swap|lockup] [--seed N]"
+      echo "       [--scan-en-fault early|late] [--work FOLDER]"
       echo "SCAN FAIL"
       exit 2
       ;;
@@ -39,13 +44,25 @@ case $breakage in
   "" | cut | swap | lockup) ;;
   *) fail "unknown break '$breakage'" ;;
 esac
+case $scan_en_fault in
+  "" | early | late) ;;
+  *) fail "unknown scan_en fault '$scan_en_fault'" ;;
+esac
 # Keep the ring clock's edge ahead of the strobe, which comes 7 ns after the clk edge.
 if ! [[ $ring_delay =~ ^[0-9]+$ ]] || [ "$ring_delay" -ge 7000 ]; then
   fail "ring clock delay must be 0 to 6999 ps, not '$ring_delay'"
 fi
-name=$(basename "$odb" .odb)
-work=build/scan_sim/$name${breakage:+_break_$breakage}
-[ "$ring_delay" = "$ring_default" ] || work=${work}_ring$ring_delay
+
+# Pick and empty the work folder
+# A folder given with --work is emptied only if it is empty or was a scan work folder before, to avoid deleting the
+# wrong tree on a mistyped path.
+if [ -z "$work" ]; then
+  name=$(basename "$odb" .odb)
+  work=build/scan_sim/$name${breakage:+_break_$breakage}${scan_en_fault:+_scan_en_$scan_en_fault}
+  [ "$ring_delay" = "$ring_default" ] || work=${work}_ring$ring_delay
+elif [ -e "$work" ] && ! { [ -f "$work/netlist.log" ] || [ -z "$(ls -A "$work")" ]; }; then
+  fail "work folder $work holds other files"
+fi
 rm -rf "$work"
 mkdir -p "$work"
 echo "scan: database $odb, ring clock $ring_delay ps behind clk, work in $work"
@@ -99,9 +116,14 @@ iverilog -g2005 -o "$work/shift.vvp" -s scan_shift_tb -P scan_shift_tb.CYCLES="$
   -P scan_shift_tb.RING_DELAY="$ring_delay" tests/scan/scan_shift_tb.v "$work/netlist.v" "${models[@]}" \
   > "$work/shift_build.log" 2>&1 || { tail -20 "$work/shift_build.log"; fail "netlist did not compile"; }
 echo "scan: shifting $cycles cycles"
-timeout 1800 vvp -n "$work/shift.vvp" +stimulus="$work/stimulus.mem" +response="$work/response.txt" 2>&1 \
-  | tee "$work/shift.log" | grep "^scan_shift_tb:"
+timeout 1800 vvp -n "$work/shift.vvp" +stimulus="$work/stimulus.mem" +response="$work/response.txt" \
+  ${scan_en_fault:++scan_en_fault=$scan_en_fault} 2>&1 | tee "$work/shift.log" | grep "^scan_shift_tb:"
+status=${PIPESTATUS[0]}
+if grep -q "^scan_shift_tb: FAIL  scan_en_protocol" "$work/shift.log"; then
+  fail "the stimulus breaks the scan_en protocol"
+fi
 grep -q "^scan_shift_tb: done" "$work/shift.log" || fail "simulation did not finish"
+[ "$status" -eq 0 ] || fail "simulation ended with status $status"
 
 # Compare each chain's output with its trace
 if python3 tests/scan/scan_chains.py check "$work"; then
