@@ -55,9 +55,10 @@ Cycle-level model
 -----------------
 
 ``ddc_model.simulate(stimulus, width)`` takes the clk and ring line arrays of a case and returns the expected value of
-every output line. The clk edges are at 1000 + 889 k ps and the ring edges at 2700 + 5000 j ps. Both domains are
-simulated register by register at their own edges, and a crossing source that changes at an edge of one clock is first
-seen by the synchronizer of the other at its next edge strictly after. An edge of one clock at exactly the time of an
+every output line. The clk edges are at 1000 + P k ps, with P the clk period in ps (``clk_period``, 889 unless given),
+and the ring edges at 2700 + 5000 j ps. Both domains are simulated register by register at their own edges, and a
+crossing source that changes at an edge of one clock is first seen by the synchronizer of the other at its next edge
+strictly after. An edge of one clock at exactly the time of an
 edge of the other raises ``CoincidenceError`` if a crossing source (request, acknowledge or either reset state) changes
 there, because the design's response is then undefined.
 
@@ -99,6 +100,11 @@ folder per scenario in the format of the testbench. For latency runs, ``alt_clk.
 error word left out, word by word from each measured line to the next, and ``info.hex`` lists every measured line from
 line 3 on. Use ``--width`` to generate for another ``FFT_WIDTH`` and ``--only`` to regenerate single cases. The generator
 prints, for every measured word, after how many lines the model's output changes (10 in every latency run).
+
+The cases are timed for a ``clk`` period of 889 ps unless ``--period-ns`` gives another, rounded to whole picoseconds. A
+set for another period of P ps goes into ``tests/cases/period_<P>ps/`` unless ``--output`` names a folder. Every set
+holds ``period_ps.txt`` at its root, with the period in ps after the header line, and the testbench plays a set only at
+that period. ``--only`` refuses a folder whose set has another period.
 
 Bank check
 ----------

@@ -406,10 +406,10 @@ Resets
 ------
 
 Both resets are asynchronous at the pins, synchronized by two flops in their own domain, and synchronous inside; no flop has an
-asynchronous reset. Both clocks must run during a reset. ``rst_n`` must stay low for at least 20 ns (23 clk cycles), which
-lets the ring domain see it through its synchronizer. ``ring_rst_n`` must stay low for at least 20 ns (4 ring cycles). No
-port accepts a transfer while the logic behind it is in reset: ADC words and error words are ignored, and ``ring_load`` and
-``ring_shift`` are ignored in ring reset.
+asynchronous reset. Both clocks must run during a reset. ``rst_n`` must stay low for at least 20 ns, which lets the ring
+domain see it through its synchronizer, and ``ring_rst_n`` for at least 20 ns as well. Counted in whole cycles, rounded
+up, that is 23 clk cycles at 889 ps, 25 at 800 ps, and 4 ring cycles. No port accepts a transfer while the logic behind it
+is in reset: ADC words and error words are ignored, and ``ring_load`` and ``ring_shift`` are ignored in ring reset.
 
 Timing table
 ------------

@@ -10,9 +10,31 @@ the RTL, the synthesized netlist and the final netlist.
 Testbench
 ---------
 
-Each run plays ``tests/cases/<name>/``, chosen with ``+case=<name>``. Both clocks run at their nominal periods from the
-first line to the last, ``clk`` at 889 ps and ``ring_clk`` at 5 ns, and the bench accepts ``+period_ns`` only at 0.889. The
-inputs of a clk line change 600 ps before its edge and the outputs are read 400 ps after it. The ring lines are driven
+Each run plays one case folder, chosen with ``+case=<name>``, from a case set. A case set holds the cases of every run
+for one ``clk`` period, and ``period_ps.txt`` at its root gives that period in picoseconds after the generator's header
+line.
+
+.. list-table:: Case sets
+   :header-rows: 1
+
+   * - ``clk`` period
+     - case set
+     - function
+   * - 889 ps
+     - ``tests/cases/``
+     - the design in this tree, eleven runs
+   * - 800 ps
+     - ``tests/cases/period_800ps/``
+     - the design with the rounding change and the no-estimate word, as signed off at ``ddc_metal``, twelve runs
+
+``+period_ns`` sets the ``clk`` period, rounded to whole picoseconds, and with it the case set: ``tests/cases/`` at
+889 ps and ``tests/cases/period_<P>ps/`` at any other period of P ps. ``+cases=<folder>`` names another set. The bench
+stops with ``BENCH FAIL`` when the period in ``period_ps.txt`` differs from the one given, and without ``+period_ns`` it
+runs at the period of the set. ``ring_clk`` runs at 5 ns with every set. Both clocks run from the first line to the last.
+
+The inputs of a clk line change 600 ps before its edge and the outputs are read 400 ps after it, so the bench stops on a
+period of 600 ps or less. At 800 ps the inputs change 200 ps after the previous edge, and the outputs are read at the
+falling edge of ``clk``. No flop of the design uses that edge, so the outputs are stable there. The ring lines are driven
 2.5 ns before and read 2 ns after their edges. Resets are ordinary input columns of the stimulus, so a scenario can drop
 either reset at any line.
 
@@ -20,7 +42,8 @@ Every line whose care bit is set is compared in full: ``bb_valid``, ``bb_marker`
 whether a sample is valid or not, and ``ring_dout`` on the ring side. An unknown output counts as a mismatch. The first 40
 mismatches of each side are printed with the line, the expected and the actual values, and the rest are counted. The run
 ends with ``BENCH PASS`` only when nothing differs and both sides had lines to check. A missing or short case file, a
-wrong ``+period_ns`` or an overrun of the watchdog ends it with ``BENCH FAIL``.
+``period_ps.txt`` without exactly one period, a ``+period_ns`` that differs from it or an overrun of the watchdog ends it
+with ``BENCH FAIL``.
 
 The bench measures its figures on the design's outputs:
 
@@ -57,11 +80,42 @@ repository root:
    obj_dir/Vddc_tb +case=workload +period_ns=0.889
 
 ``python3 tests/scenarios.py`` lists the scenarios with their sizes. The cases must be generated again after any change to
-the scenarios or to the model's timing constants.
+the scenarios or to the model's timing constants. ``tests/bench/run_cases_regenerate.sh`` generates the 889 ps set into a
+scratch folder and compares it byte for byte with ``tests/cases/``, leaving out the sets of other periods. Sign-off adds
+``+period_ns`` with the period of the first clock in ``design.json``, so a level at 800 ps plays the 800 ps set.
 
 The cases hold the arithmetic of one word width. ``gen_cases.py`` generates them for ``FFT_WIDTH`` 9, the default of
 ``claytonia_ddc``, and its ``--width`` option selects another width for both the model and the checks of the scenarios.
 A bench built with another ``FFT_WIDTH`` must play cases generated with the same ``--width``.
+
+Other periods
+~~~~~~~~~~~~~
+
+``gen_cases.py --period-ns 0.8`` writes the set for 800 ps into ``tests/cases/period_800ps/``. Every time that the
+specification gives in nanoseconds is converted to cycles of the period given. A reset at its minimum length lasts the
+next whole number of cycles at or above 20 ns, and ring loads and resets keep clear of the ring edges that meet a clk
+edge. At 800 ps no ring edge meets one, and the closest pairs are 100 ps apart. A case lasts as long in time as at
+889 ps, so it holds about 11% more clk lines at 800 ps and its ring sequences still fit. The random lines of the 889 ps
+length come from the same stream as at 889 ps and any further lines from a second one, so the random choices that a
+scenario makes afterwards (the gaps between groups of error words, for example) are the same at both periods unless
+they depend on the length of the case. When ``gen_cases.py`` removes the stale cases of a set, it takes only folders
+that hold ``info.hex``, so the sets of other periods stay.
+
+The committed 800 ps set holds the function of ``ddc_metal``, which the RTL of this tree lacks, so you generate it in a
+copy of the tree with both ECO patches applied in order:
+
+.. code-block:: sh
+
+   root=$PWD
+   copy=$(mktemp -d)
+   git ls-files -z --cached --others --exclude-standard | tar --null -T - -c | tar -x -C "$copy"
+   cd "$copy"
+   patch -p1 < "$root/eco/bin_quant_rounding.patch"
+   patch -p1 < "$root/eco/no_estimate_word.patch"
+   python3 model/gen_cases.py --period-ns 0.8 --output "$root/tests/cases/period_800ps"
+
+The bench of such a copy, built on the copy's RTL, passes all twelve runs of the set with ``+period_ns=0.8``, with a loop
+latency of 10 cycles and one output sample per cycle, as at 889 ps.
 
 Runs
 ----
@@ -116,9 +170,10 @@ values in the cycles without ``cr_err_valid``, and ``ring_din`` carries random b
      - ring shift and ``ring_dout``, load and status transfer, ``load_lost``, the settings apply at a frame boundary,
        every request meeting in the interface table except resets
    * - ``+case=reset_clk``
-     - 56 configurations, each followed by ``rst_n`` for 23 to 33 cycles starting 5 cycles before to 22 cycles after the
-       load edge, every offset once after an odd and once after an even number of loads; error words in the last reset
-       cycles and at cycle 0; two long stretches in which the output returns on the defaults and then on a new load
+     - 56 configurations, each followed by ``rst_n`` for its minimum length to 10 cycles more (23 to 33 cycles at 889 ps,
+       25 to 35 at 800 ps) starting 5 cycles before to 22 cycles after the load edge, every offset once after an odd and
+       once after an even number of loads; error words in the last reset cycles and at cycle 0; two long stretches in
+       which the output returns on the defaults and then on a new load
      - ``rst_n`` alone at every point of a transfer, abandoned transfers, reset defaults until the next load, the word at
        cycle 0 (interface, Where requests meet)
    * - ``+case=reset_ring``
@@ -127,9 +182,10 @@ values in the cycles without ``cr_err_valid``, and ``ring_din`` carries random b
      - ``ring_rst_n`` alone at every point of a transfer, captured transfers that still apply, no lost or repeated
        acknowledge, loads refused after a ring reset
    * - ``+case=reset_both``
-     - seven resets of both domains at the minimum lengths (23 clk and 4 ring cycles) from one ring cycle before to five
-       after a load; error words in the last reset cycle and at cycle 0, two loads and a shift in the first ring cycles
-       after the reset, then the first normal load and 480 cycles of traffic
+     - seven resets of both domains at the minimum lengths (20 ns, that is 23 clk cycles at 889 ps or 25 at 800 ps, and 4
+       ring cycles) from one ring cycle before to five after a load; error words in the last reset cycle and at cycle 0,
+       two loads and a shift in the first ring cycles after the reset, then the first normal load and 480 cycles of
+       traffic
      - both resets together, the first load after both windows, accesses in the first cycle after a reset, block 0 from
        the word at cycle 0
    * - ``+case=integrator``
@@ -254,6 +310,15 @@ Each check that the project writes was run once on an input that it must reject.
        more register: ``MISMATCH ring line 1591: expected ring_dout 02, got 00`` (the capture at +10) and BENCH FAIL.
        With the term taken one cycle early: ``MISMATCH ring line 1513: expected ring_dout 00, got 02`` (the capture
        at +9). Both copies pass the cases from before the flagged-word blocks.
+   * - bench period and case set
+     - ``tests/bench/run_period_negative.sh``
+     - a scratch copy whose bench skips the comparison with ``period_ps.txt``: the 800 ps run on ``tests/cases/`` ended
+       in BENCH PASS, and the script reported ``fast_on_nominal did not fail`` and exit 1. A copy with 880 in
+       ``tests/cases/period_ps.txt``: ``fast_on_nominal failed for another reason`` and ``nominal did not pass``, exit 1
+   * - 889 ps cases against the generator
+     - ``tests/bench/run_cases_regenerate.sh``
+     - a scratch copy with one changed byte in ``tests/cases/ramp/exp_clk.hex``: the differing line of that file and
+       CASES REGENERATE FAIL, exit 1. The copy with 880 in ``tests/cases/period_ps.txt`` fails the same way
    * - four-state check
      - ``tests/xcheck/run_xcheck.sh``
      - a stub with an unreset flop driving ``bb_marker``: XCHECK FAIL on both the Icarus and the Yosys path
@@ -376,6 +441,6 @@ Limits
 ------
 
 ``scan_out`` is not compared in the bench runs, because after scan insertion it carries the last flop of each chain. The
-cases assume the timing constants of the model, so a change to ``SPLIT_START`` or ``L_OUT`` requires new cases. The
-coincident edges of the two clocks (every 889 ring cycles, from ring edge 53) are kept free of ring loads and resets, so no
-run depends on the order of two simultaneous edges.
+cases assume the timing constants of the model, so a change to ``SPLIT_START`` or ``L_OUT`` requires new cases. At 889 ps
+a clk edge meets a ring edge every 889 ring cycles from ring edge 53, and ring loads and resets keep five ring cycles clear
+of those edges, so no run depends on the order of two simultaneous edges. At 800 ps the two clocks never meet.

@@ -28,8 +28,8 @@ class CoincidenceError(Exception):
     pass
 
 
-def clk_time(k):
-    return CLK_FIRST_EDGE + CLK_PERIOD * k
+def clk_time(k, period=CLK_PERIOD):
+    return CLK_FIRST_EDGE + period * k
 
 
 def ring_time(j):
@@ -437,8 +437,9 @@ class RingDomain:
         return (0 if self.dout_unknown else 1, self.dout)
 
 
-def simulate(stimulus, width=9, spectrum_cache=None, check_coincidence=True, trace=None):
-    """Plays a stimulus on the clk and ring time bases; returns expected clk and ring lines and a log."""
+def simulate(stimulus, width=9, spectrum_cache=None, check_coincidence=True, trace=None, clk_period=CLK_PERIOD):
+    """Plays a stimulus on the clk and ring time bases, the clk period in ps; returns expected clk and ring lines
+    and a log."""
     stimulus = {name: np.asarray(values) for name, values in stimulus.items()}
     stimulus["adc_data"] = stimulus["adc_data"].astype(np.uint32)
     stimulus["cr_err"] = stimulus["cr_err"].astype(np.int64)
@@ -451,7 +452,7 @@ def simulate(stimulus, width=9, spectrum_cache=None, check_coincidence=True, tra
     k = 0
     j = 0
     while k < clk_lines or j < ring_lines:
-        next_clk = clk_time(k) if k < clk_lines else None
+        next_clk = clk_time(k, clk_period) if k < clk_lines else None
         next_ring = ring_time(j) if j < ring_lines else None
         if next_ring is None or (next_clk is not None and next_clk < next_ring):
             clk_out[k] = clk_domain.edge(k, ring_domain.view())
@@ -473,7 +474,7 @@ def simulate(stimulus, width=9, spectrum_cache=None, check_coincidence=True, tra
                     k, j, next_clk, ", ".join(changed)))
             k += 1
             j += 1
-    log = sorted([(clk_time(edge), "clk {}: {}".format(edge, text)) for edge, text in clk_domain.log]
+    log = sorted([(clk_time(edge, clk_period), "clk {}: {}".format(edge, text)) for edge, text in clk_domain.log]
                  + [(ring_time(edge), "ring {}: {}".format(edge, text)) for edge, text in ring_domain.log])
     return {"clk": clk_out, "ring": ring_out, "log": log}
 

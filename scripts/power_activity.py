@@ -82,18 +82,36 @@ def command_macros(arguments):
     return 0
 
 
+# Clk period of a case set, from the one line of its period_ps.txt that is not a comment
+def case_set_period(folder):
+    path = folder / "period_ps.txt"
+    if not path.is_file():
+        print(f"power: no {path}")
+        return None
+    lines = [line.strip() for line in path.read_text().splitlines()
+             if line.strip() and not line.strip().startswith("//")]
+    if len(lines) != 1 or not lines[0].isdigit() or int(lines[0]) == 0:
+        print(f"power: {path} does not hold one period in ps")
+        return None
+    return int(lines[0])
+
+
 # Steady window of a case, from its expected output
-# The bench measures from the first to the last output marker, at the clk edge of each line.
+# The bench measures from the first to the last output marker, at the clk edge of each line, and runs a case at the
+# period of its set.
 def command_window(arguments):
     bench = Path(arguments.bench).read_text()
-    timing = {}
-    for name in ("CLK_FIRST_PS", "CLK_PERIOD_PS"):
-        found = re.search(rf"localparam\s+longint\s+{name}\s*=\s*(\d+)\s*;", bench)
-        if not found:
-            print(f"power: no {name} in {arguments.bench}")
-            return 1
-        timing[name] = int(found.group(1))
+    found = re.search(r"localparam\s+longint\s+CLK_FIRST_PS\s*=\s*(\d+)\s*;", bench)
+    if not found:
+        print(f"power: no CLK_FIRST_PS in {arguments.bench}")
+        return 1
     folder = Path(arguments.case)
+    period = case_set_period(folder.resolve().parent)
+    if period is None:
+        return 1
+    if arguments.period_ps is not None and arguments.period_ps != period:
+        print(f"power: {folder} is timed for {period} ps, not {arguments.period_ps} ps")
+        return 1
     info = [line.strip() for line in (folder / "info.hex").read_text().splitlines()
             if line.strip() and not line.strip().startswith("//")]
     count = int(info[0], 16)
@@ -112,7 +130,7 @@ def command_window(arguments):
     if len(markers) < 2:
         print(f"power: fewer than two output markers expected in {folder}")
         return 1
-    first, period = timing["CLK_FIRST_PS"], timing["CLK_PERIOD_PS"]
+    first = int(found.group(1))
     print(*(first + period * index for index in (markers[0], markers[-1], checked[0])))
     return 0
 
@@ -186,6 +204,7 @@ def main():
     window = commands.add_parser("window", help="steady window of a case in ps")
     window.add_argument("bench")
     window.add_argument("case")
+    window.add_argument("--period-ps", type=int, help="clk period that the case set must have")
     subtract = commands.add_parser("subtract", help="SAIF of the window between two records")
     subtract.add_argument("start")
     subtract.add_argument("end")

@@ -11,7 +11,7 @@ module ddc_tb;
   localparam int REPORT_LIMIT = 40;
   localparam int PROGRESS_LINES = 1000;
   localparam longint CLK_FIRST_PS = 1000;
-  localparam longint CLK_PERIOD_PS = 889;
+  localparam longint NOMINAL_PERIOD_PS = 889;
   localparam longint RING_FIRST_PS = 2700;
   localparam longint RING_PERIOD_PS = 5000;
   localparam longint CLK_DRIVE_PS = 600;
@@ -69,8 +69,10 @@ module ddc_tb;
   logic [31:0] info [MAX_ORIGINS + 4];
 
   string  case_name = "";
+  string  cases_root = "tests/cases/";
   string  folder = "";
-  real    period_ns = 0.889;
+  real    period_ns = 0.0;
+  longint clk_period_ps = NOMINAL_PERIOD_PS;
   int     n_clk = 0;
   int     n_ring = 0;
   bit     latency_run = 1'b0;
@@ -93,13 +95,15 @@ module ddc_tb;
   int     segment = 0;
 
   // Clocks
+  // clk starts once the case set has given its period.
   initial begin
-    #(CLK_FIRST_PS);
+    wait (setup_done);
+    wait_until(CLK_FIRST_PS);
     forever begin
       clk = 1'b1;
-      #(CLK_PERIOD_PS / 2);
+      #(clk_period_ps / 2);
       clk = 1'b0;
-      #(CLK_PERIOD_PS - CLK_PERIOD_PS / 2);
+      #(clk_period_ps - clk_period_ps / 2);
     end
   end
 
@@ -114,7 +118,7 @@ module ddc_tb;
   end
 
   function automatic longint clk_edge_ps(int k);
-    return CLK_FIRST_PS + CLK_PERIOD_PS * k;
+    return CLK_FIRST_PS + clk_period_ps * k;
   endfunction
 
   function automatic longint ring_edge_ps(int j);
@@ -148,18 +152,91 @@ module ddc_tb;
     $fclose(handle);
   endtask
 
+  function automatic bit is_decimal(string text);
+    if (text.len() == 0) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] < "0" || text[i] > "9") return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Read the period of a case set from the one line of period_ps.txt that is not a comment
+  task automatic read_set_period(output longint set_period_ps);
+    string path;
+    string line;
+    string word;
+    string rest;
+    int handle;
+    int number;
+    set_period_ps = 0;
+    path = {cases_root, "period_ps.txt"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      abort({"cannot read ", path});
+    end
+    number = 0;
+    while ($fgets(line, handle) != 0) begin
+      number++;
+      word = "";
+      rest = "";
+      void'($sscanf(line, "%s%s", word, rest));
+      if (word == "" || word.substr(0, 1) == "//") continue;
+      if (rest != "" || !is_decimal(word) || word.atoi() <= 0 || set_period_ps != 0) begin
+        abort($sformatf("line %0d of %s is not the one period in ps", number, path));
+      end
+      set_period_ps = word.atoi();
+    end
+    $fclose(handle);
+    if (set_period_ps == 0) begin
+      abort({"no period in ", path});
+    end
+  endtask
+
+  // Choose the clk period and the case set
+  // A set at another period than the nominal one sits in period_<ps>ps/ below the default root, and +cases names
+  // any root.
+  task automatic choose_period();
+    bit given;
+    longint given_ps;
+    longint set_period_ps;
+    given = $value$plusargs("period_ns=%f", period_ns);
+    given_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    if (given && given_ps <= 0) begin
+      abort($sformatf("+period_ns=%f is not a clk period", period_ns));
+    end
+    if ($value$plusargs("cases=%s", cases_root)) begin
+      if (cases_root.len() == 0) begin
+        abort("+cases names no folder");
+      end
+      if (cases_root.substr(cases_root.len() - 1, cases_root.len() - 1) != "/") begin
+        cases_root = {cases_root, "/"};
+      end
+    end else if (given && given_ps != NOMINAL_PERIOD_PS) begin
+      cases_root = {cases_root, $sformatf("period_%0dps/", given_ps)};
+    end
+    read_set_period(set_period_ps);
+    if (given && given_ps != set_period_ps) begin
+      abort($sformatf("+period_ns=%0.4f gives a clk period of %0d ps, but the cases in %s are timed for %0d ps",
+                      period_ns, given_ps, cases_root, set_period_ps));
+    end
+    clk_period_ps = set_period_ps;
+
+    // Keep the drive after the previous edge and the sample before the next one
+    if (clk_period_ps <= CLK_DRIVE_PS || clk_period_ps <= CLK_SAMPLE_PS) begin
+      abort($sformatf("a clk period of %0d ps leaves no room to drive %0d ps before and sample %0d ps after an edge",
+                      clk_period_ps, CLK_DRIVE_PS, CLK_SAMPLE_PS));
+    end
+  endtask
+
   // Read the case
   task automatic read_case();
     if (!$value$plusargs("case=%s", case_name)) begin
       abort("no +case=<name> given");
     end
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      if (period_ns < 0.8885 || period_ns > 0.8895) begin
-        abort($sformatf("+period_ns=%f, but every case is timed for 0.889 ns", period_ns));
-      end
-    end
-    folder = {"tests/cases/", case_name};
-    $display("ddc_tb: case %s, clk period %0d ps, ring_clk period %0d ps", case_name, CLK_PERIOD_PS, RING_PERIOD_PS);
+    choose_period();
+    folder = {cases_root, case_name};
+    $display("ddc_tb: case %s from %s, clk period %0d ps, ring_clk period %0d ps", case_name, cases_root,
+             clk_period_ps, RING_PERIOD_PS);
 
     foreach (info[i]) info[i] = '0;
     require_file("info.hex");

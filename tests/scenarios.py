@@ -13,12 +13,14 @@ scenarios() returns one dict per run with these keys:
     measured        clk lines whose error word is measured for the loop latency
     throughput      True for the run that measures output samples per cycle
 
-Clk line k is sampled at the clk edge at 1000 + 889 k ps and ring line j at the ring_clk edge at 2700 + 5000 j ps.
+Clk line k is sampled at the clk edge at 1000 + P k ps, with P the clk period given to scenarios() (889 ps unless
+stated), and ring line j at the ring_clk edge at 2700 + 5000 j ps.
 A latency run may measure several error words. For the lines from measured word i up to the next measured word, the
 alternative output is the model's output with word i alone left out, and info.hex lists every measured line from
 line 3 on.
 """
 
+import math
 import os
 import sys
 
@@ -29,21 +31,36 @@ import ddc_arith as arith
 import timing
 from gen_cases import FFT_WIDTH
 
-CLK_PS = 889
+NOMINAL_CLK_PS = 889
 CLK_FIRST_PS = 1000
 RING_PS = 5000
 RING_FIRST_PS = 2700
 
-# Ring edges that coincide with a clk edge recur every 889 ring cycles. Loads and resets keep clear of them, so
-# that no crossing depends on the order of two simultaneous edges.
-COINCIDENT_RING_LINE = 53
-COINCIDENCE_PERIOD = 889
-COINCIDENCE_GUARD = 5
-
+# Resets
+MIN_RESET_NS = 20
 RESET_CLK_LINES = 30
 RESET_RING_LINES = 5
-MIN_RESET_CLK_LINES = 23
-MIN_RESET_RING_LINES = 4
+MIN_RESET_RING_LINES = -(-MIN_RESET_NS * 1000 // RING_PS)
+
+# Ring edges that coincide with a clk edge recur every COINCIDENCE_PERIOD ring cycles from COINCIDENT_RING_LINE, or
+# never (None) when no clk edge can meet a ring edge. Loads and resets keep clear of them, so that no crossing
+# depends on the order of two simultaneous edges.
+COINCIDENCE_GUARD = 5
+
+
+def set_clk_period(period_ps):
+    """Times every scenario for a clk period in ps."""
+    global CLK_PS, MIN_RESET_CLK_LINES, COINCIDENT_RING_LINE, COINCIDENCE_PERIOD
+    CLK_PS = int(period_ps)
+    MIN_RESET_CLK_LINES = -(-MIN_RESET_NS * 1000 // CLK_PS)
+    if RESET_CLK_LINES < MIN_RESET_CLK_LINES:
+        raise ValueError(f"a power-up reset of {RESET_CLK_LINES} clk lines is under {MIN_RESET_NS} ns at {CLK_PS} ps")
+    COINCIDENCE_PERIOD = CLK_PS // math.gcd(RING_PS, CLK_PS)
+    COINCIDENT_RING_LINE = next((j for j in range(COINCIDENCE_PERIOD)
+                                 if (RING_FIRST_PS - CLK_FIRST_PS + RING_PS * j) % CLK_PS == 0), None)
+
+
+set_clk_period(NOMINAL_CLK_PS)
 
 
 def clk_time(k):
@@ -66,6 +83,8 @@ def ring_after_clk(k):
 
 def near_coincidence(j, span=0):
     """True when ring lines j to j + span come within the guard of a coincident edge."""
+    if COINCIDENT_RING_LINE is None:
+        return False
     first = j - COINCIDENCE_GUARD
     last = j + span + COINCIDENCE_GUARD
     m = max(0, (first - COINCIDENT_RING_LINE) // COINCIDENCE_PERIOD)
@@ -141,23 +160,44 @@ def per_sample(freq_per_line):
     return np.repeat(np.asarray(freq_per_line, dtype=float), 4)
 
 
+def ring_lines_to(last_clk_edge):
+    """Ring lines whose output is read by the time the last clk line's output is read."""
+    return (last_clk_edge + 400 - 2000 - RING_FIRST_PS) // RING_PS + 1
+
+
+def fill(values, count, draw):
+    """The first count values, with draw(n) giving any further n."""
+    return values[:count] if count <= len(values) else np.concatenate([values, draw(count - len(values))])
+
+
 class Case:
     """Stimulus of one run on the clk and ring line grids."""
 
     def __init__(self, name, n_clk, seed, description):
         self.name = name
         self.description = description
-        self.n_clk = n_clk
-        self.n_ring = (clk_time(n_clk - 1) + 400 - 2000 - RING_FIRST_PS) // RING_PS + 1
+
+        # Keep the length in time that n_clk lines have at the nominal period, because ring_clk paces the ring
+        # sequences at every clk period
+        nominal_ring = ring_lines_to(CLK_FIRST_PS + NOMINAL_CLK_PS * (n_clk - 1))
+        self.n_clk = -(-n_clk * NOMINAL_CLK_PS // CLK_PS)
+        self.n_ring = ring_lines_to(clk_time(self.n_clk - 1))
+
+        # Draw the random lines of the nominal length first, so that the case's later draws start from the same state
+        # at any period. Lines beyond that length come from a second stream.
         self.rng = np.random.default_rng(seed)
-        self.rst_n = np.ones(n_clk, dtype=np.uint8)
-        self.adc_data = self.rng.integers(0, 1 << 32, n_clk, dtype=np.uint64).astype(np.uint32)
-        self.cr_err = self.rng.integers(-32768, 32768, n_clk).astype(np.int16)
-        self.cr_err_valid = np.zeros(n_clk, dtype=np.uint8)
+        extra = np.random.default_rng([seed, CLK_PS])
+        self.rst_n = np.ones(self.n_clk, dtype=np.uint8)
+        self.adc_data = fill(self.rng.integers(0, 1 << 32, n_clk, dtype=np.uint64), self.n_clk,
+                             lambda count: extra.integers(0, 1 << 32, count, dtype=np.uint64)).astype(np.uint32)
+        self.cr_err = fill(self.rng.integers(-32768, 32768, n_clk), self.n_clk,
+                           lambda count: extra.integers(-32768, 32768, count)).astype(np.int16)
+        self.cr_err_valid = np.zeros(self.n_clk, dtype=np.uint8)
         self.ring_rst_n = np.ones(self.n_ring, dtype=np.uint8)
         self.ring_load = np.zeros(self.n_ring, dtype=np.uint8)
         self.ring_shift = np.zeros(self.n_ring, dtype=np.uint8)
-        self.ring_din = self.rng.integers(0, 256, self.n_ring).astype(np.uint8)
+        self.ring_din = fill(self.rng.integers(0, 256, nominal_ring), self.n_ring,
+                             lambda count: extra.integers(0, 256, count)).astype(np.uint8)
         self.measured = []
         self.throughput = False
         self.events = []
@@ -842,7 +882,8 @@ def status_stretch(case, start, j, width, plan=None):
         raise ValueError(f"{case.name}: status stretch longer than the case")
 
 
-def scenarios(width=FFT_WIDTH):
+def scenarios(width=FFT_WIDTH, clk_period=NOMINAL_CLK_PS):
+    set_clk_period(clk_period)
     cases = [workload(), latency(), ramp(), clamp(), fullscale(width), ring(), reset_clk(), reset_ring(), reset_both(),
              integrator(), nco_range()]
     return [case.as_dict() for case in cases]
