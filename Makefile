@@ -184,6 +184,7 @@ signoff: gds
 	STITCHED_ODB=$(BUILD)/final.odb BUILD_DIR=$(BUILD) bash tests/floorplan/run_delay_cell_negative.sh
 	$(MAKE) targets
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb
+	SCAN_ODB=$(BUILD)/final.odb OUT_DIR=$(dir $(BUILD))scan_sim/protocol_negative bash tests/scan/run_protocol_negative.sh
 	bash tests/xcheck/run_xcheck.sh
 	$(MAKE) views
 	$(MAKE) eco
@@ -211,3 +212,6 @@ include eco/eco.mk
 
 # Metal-only change on the spare cells of the delivered design (make metal)
 include eco/metal.mk
+
+# 1.25 GHz speed grade, trial synthesis (make fast)
+include eco/fast.mk

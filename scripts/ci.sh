@@ -103,20 +103,30 @@ step "tools" need_tools
 # Bin-buffer bank mapping, exhaustively
 step "bank conflicts" python3 model/check_banks.py
 
+# The 889 ps cases come out of the model as committed
+# The 800 ps set is regenerated and compared by make fast-source, in the level checks below.
+step "case sets regenerate" bash tests/bench/run_cases_regenerate.sh
+
+# The bench must refuse a period that its cases are not timed for
+step "bench rejects a wrong period" bash tests/bench/run_period_negative.sh
+
 # Start the function checks and the four-state check beside the flow
 background "$scratch/signoff_functions.log" \
   signoff run signoff/ddc.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 background "$scratch/four_state.log" bash tests/xcheck/run_xcheck.sh
 
-# Constraints of the ECO levels, on their synthesized netlists
-# Neither level is placed in CI, so each is judged on the netlist of its patched copy. These run on the cores that
-# the function checks leave, beside the flow.
+# Constraints of the ECO levels and the speed grade, on their synthesized netlists, and the grade's function checks
+# None of these levels is placed in CI, so each is judged on the netlist of its patched copy. These run on the cores
+# that the function checks leave, beside the flow.
 level_cpus=$(IFS=,; echo "${cpus[*]:0:$(( ${#cpus[@]} - check_cores ))}")
 background_on "$level_cpus" "$scratch/early_levels.log" bash -c '
   make eco-synth &&
     signoff run signoff/ddc_eco.toml --early build/eco/synth.v --out build/signoff_early_eco &&
     make metal-synth &&
-    signoff run signoff/ddc_metal.toml --early build/metal/synth.v --out build/signoff_early_metal'
+    signoff run signoff/ddc_metal.toml --early build/metal/synth.v --out build/signoff_early_metal &&
+    make fast-synth &&
+    signoff run signoff/ddc_fast.toml --early build/fast/synth.v --out build/signoff_early_fast &&
+    signoff run signoff/ddc_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_fast'
 
 # Flow through the spare cells, with its own checks
 step "flow to spare cells" make spares THREADS="$threads"
@@ -127,8 +137,9 @@ collect "signoff lock,design,bench,coverage,mutants" "${background_pids[0]}" "$s
 # No control output unknown after reset, in four-state simulation
 collect "four-state check" "${background_pids[1]}" "$scratch/four_state.log"
 
-# Constraints of the ECO levels
-collect "signoff early, ddc_eco and ddc_metal" "${background_pids[2]}" "$scratch/early_levels.log"
+# Constraints of the ECO levels and the speed grade, and the grade's function checks
+collect "signoff early, ddc_eco, ddc_metal and ddc_fast; ddc_fast lock,design,bench,coverage,mutants" \
+  "${background_pids[2]}" "$scratch/early_levels.log"
 background_pids=()
 
 # Constraints and taps on the placed database
