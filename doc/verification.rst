@@ -289,6 +289,14 @@ the placed database of run ``place-w9`` all 12 chains pass (689 flops in chains 
 lockup latch in chain 11). Swapping two flops within a chain keeps its length and inversion, so no shift test of this
 kind can see it.
 
+The shift simulation also checks its own stimulus against the shift protocol of the integration notes (Test), on which
+the ``scan_shift`` constraints drop the hold check of ``scan_en``. The assertion ``scan_en_protocol`` in
+``tests/scan/scan_shift_tb.v`` fails the run when ``scan_en`` is not 1 at a rising edge of either clock, or changes
+within half a shift period (5 ns) of one. The bench raises ``scan_en`` 12.5 ns before the first edge and lowers it 15 ns
+after the last, so an intact run exercises the rule only at the ends of the shift. On the frozen database of release 1.3
+(run ``route-13f``) it held over 1,444 edges of each clock. The check covers the bench's stimulus, not a tester's
+pattern.
+
 Project checks and their failing inputs
 ---------------------------------------
 
@@ -361,6 +369,12 @@ Each check that the project writes was run once on an input that it must reject.
      - ``scripts/scan_shift_sim.sh``
      - ``--break cut`` (one SI tied low), ``--break swap`` (SI of two chains exchanged) and ``--break lockup`` (latch
        bypassed): SCAN FAIL naming the damaged chain in each case
+   * - shift protocol
+     - ``tests/scan/run_protocol_negative.sh``
+     - ``--scan-en-fault early`` (``scan_en`` dropped at the start of the last shift cycle) and ``--scan-en-fault late``
+       (raised at the start of the second): ``FAIL  scan_en_protocol: scan_en is 0 at the clk shift edge`` and SCAN FAIL
+       in each case, while the intact run passes. With the assertion silenced in a scratch copy, both faults failed only
+       through the chain comparison
    * - unit benches
      - ``tests/unit/run_<unit>.sh``
      - a corrupted expected line or a missing vector folder (FFT, bin quantizer, loop, NCO), or deliberate faults in a
