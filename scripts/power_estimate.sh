@@ -5,23 +5,34 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 odb=build/ddc/cts.odb
 out=""
+period_ns=0.889
+sdc=constraints/func.sdc
+limits=signoff/ddc.limits.toml
+cases=""
 threads=${THREADS:-4}
 if ! [[ $threads =~ ^[1-4]$ ]]; then
   threads=4
 fi
 while [ $# -gt 0 ]; do
   case $1 in
-    --odb | --out)
+    --odb | --out | --period-ns | --sdc | --limits | --cases)
       if [ $# -lt 2 ]; then
         echo "power: $1 needs a value"
         echo "POWER FAIL"
         exit 2
       fi
-      [ "$1" = --odb ] && odb=$2 || out=$2
+      case $1 in
+        --odb) odb=$2 ;;
+        --out) out=$2 ;;
+        --period-ns) period_ns=$2 ;;
+        --sdc) sdc=$2 ;;
+        --limits) limits=$2 ;;
+        --cases) cases=$2 ;;
+      esac
       shift 2
       ;;
     *)
-      echo "usage: $0 [--odb DATABASE] [--out DIR]"
+      echo "usage: $0 [--odb DATABASE] [--out DIR] [--period-ns NS --sdc FILE --limits FILE --cases SET]"
       echo "POWER FAIL"
       exit 2
       ;;
@@ -39,10 +50,21 @@ for tool in openroad yosys verilator make python3; do
   command -v "$tool" > /dev/null || fail "missing tool $tool"
 done
 bench=tb/ddc_tb.sv
-case_dir=tests/cases/workload
+# Take the case set of the clk period, as the bench does
+period_ps=$(awk -v p="$period_ns" 'BEGIN { if (p + 0 > 0) printf "%d", p * 1000 + 0.5 }')
+[ -n "$period_ps" ] || fail "--period-ns $period_ns is not a period"
+case_args=()
+if [ -n "$cases" ]; then
+  case_dir=${cases%/}/workload
+  case_args=(+cases="${cases%/}/")
+elif [ "$period_ps" = 889 ]; then
+  case_dir=tests/cases/workload
+else
+  case_dir=tests/cases/period_${period_ps}ps/workload
+fi
 macro_models=(sim/fakeram7_64x21.v sim/fakeregfile_64x64.v)
-for file in "$odb" "$bench" "$case_dir/info.hex" "$case_dir/exp_clk.hex" "${macro_models[@]}" constraints/func.sdc \
-  signoff/ddc.limits.toml tests/scan/scan_chains.py scripts/scan_netlist.tcl; do
+for file in "$odb" "$bench" "$case_dir/info.hex" "$case_dir/exp_clk.hex" "${macro_models[@]}" "$sdc" \
+  "$limits" tests/scan/scan_chains.py scripts/scan_netlist.tcl; do
   [ -f "$file" ] || fail "missing $file"
 done
 name=$(basename "$odb" .odb)
@@ -52,6 +74,7 @@ rm -rf "$work/obj"
 rm -f "$work"/{netlist.v,netlist.log,cells.txt,liberty.txt,cell_models.v,clock_gates.v,power_models.v,trace.vlt} \
   "$work"/{start.saif,end.saif,window.saif,bench.log,report.log,report_power.txt,summary.txt}
 echo "power: database $odb, work in $work"
+echo "power: clk at $period_ps ps, cases in $(dirname "$case_dir"), constraints $sdc"
 start_time=$(date +%s)
 
 # Write the netlist
@@ -69,7 +92,7 @@ python3 scripts/power_activity.py models "$work" || fail "cell models missing"
 echo "power: netlist and models in $(( $(date +%s) - step_time )) s"
 
 # Find the steady window from the case's expected output
-window=$(python3 scripts/power_activity.py window "$bench" "$case_dir") || { echo "$window"; fail "no steady window"; }
+window=$(python3 scripts/power_activity.py window "$bench" "$case_dir" --period-ps "$period_ps") || { echo "$window"; fail "no steady window"; }
 read -r from_ps to_ps checked_ps <<< "$window"
 [[ ${checked_ps:-} =~ ^[0-9]+$ ]] || fail "no steady window in $case_dir"
 from_ns=$(awk -v t="$from_ps" 'BEGIN { printf "%.3f", t / 1000 }')
@@ -95,9 +118,9 @@ echo "power: compiled in $(( $(date +%s) - step_time )) s"
 # Record the activity up to the window's start and up to its end
 step_time=$(date +%s)
 echo "power: running the workload"
-timeout 600 "$work/obj/bench" +case=workload +power_saif="$work/start.saif" +power_until_ps="$from_ps" +power_stop \
+timeout 600 "$work/obj/bench" +case=workload +period_ns="$period_ns" "${case_args[@]}" +power_saif="$work/start.saif" +power_until_ps="$from_ps" +power_stop \
   > "$work/bench_start.log" 2>&1 || { tail -5 "$work/bench_start.log"; fail "run to the window's start failed"; }
-timeout 1200 "$work/obj/bench" +case=workload +power_saif="$work/end.saif" +power_until_ps="$to_ps" \
+timeout 1200 "$work/obj/bench" +case=workload +period_ns="$period_ns" "${case_args[@]}" +power_saif="$work/end.saif" +power_until_ps="$to_ps" \
   > "$work/bench.log" 2>&1 || { tail -5 "$work/bench.log"; fail "workload run failed"; }
 grep -E "^(FIGURE|BENCH)|mismatches$" "$work/bench.log" | tail -n 6 | sed 's/^/power: bench, /'
 grep -qx "BENCH PASS" "$work/bench.log" || fail "the netlist fails the workload bench"
@@ -124,8 +147,8 @@ rm -f "$work/start.saif" "$work/end.saif"
 
 # Estimate the power in OpenROAD
 step_time=$(date +%s)
-macro_mw=$(python3 scripts/power_activity.py macros signoff/ddc.limits.toml) || fail "cannot read the macro powers"
-POWER_ODB=$odb POWER_SAIF=$work/window.saif POWER_DIR=$work POWER_SCOPE=ddc_tb/dut POWER_FROM_PS=$from_ps \
+macro_mw=$(python3 scripts/power_activity.py macros "$limits") || fail "cannot read the macro powers"
+POWER_ODB=$odb POWER_SDC=$sdc POWER_SAIF=$work/window.saif POWER_DIR=$work POWER_SCOPE=ddc_tb/dut POWER_FROM_PS=$from_ps \
   POWER_TO_PS=$to_ps POWER_MACRO_MW=$macro_mw timeout 1200 openroad -exit -no_init -threads "$threads" \
   scripts/power_report.tcl > "$work/report.log" 2>&1
 status=$?

@@ -33,7 +33,7 @@ foreach net [$block getNets] {
 if {$tree} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : "constraints/func.sdc"}]
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
