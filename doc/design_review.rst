@@ -305,3 +305,57 @@ any of it was built.
        design.
      - The limit is 3% of the new frozen count.
      - ``signoff/ddc_eco.toml`` (at most 1,678 of 55,948; run ``eco-13f`` removed 136 and moved none) and the ECO stage's own 3% check (``flow/eco.tcl``)
+
+Speed grade of release 1.4
+--------------------------
+
+The plan for a 1.25 GHz speed grade of the block (``ddc_fast``, the function of ``ddc_metal`` at an 800 ps ``clk`` in
+the same outline and pins) was reviewed in the same way before any work on it, against the requirements, the locked
+limits of the grade and the release 1.3 project. The plan was fixed before the work started.
+
+.. list-table:: Findings of the release 1.4 review
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R8-1
+     - high
+     - The bench fixed ``clk`` at 889 ps and stopped on any other ``+period_ns``, and the model and scenarios placed ring
+       events in absolute time. At 800 ps every run would stop, or the power check's workload would run at 889 ps,
+       every expected file changes, and a 23-line reset lasts 18.4 ns, under the specified 20 ns.
+     - The bench takes the period from ``+period_ns``, the model and the scenarios take it as a parameter with every
+       time of the specification converted from ns, and each period has its own case set, which names its period.
+     - ``tests/bench/run_cases_regenerate.sh`` (889 ps set byte for byte) and ``tests/bench/run_period_negative.sh``
+       in CI; ``make fast-source`` regenerates the 800 ps set and compares it; ``signoff run --only
+       lock,design,bench,coverage,mutants`` passes at ``ddc_fast`` and at the three released levels (runs
+       ``functions-800`` and ``functions-889``, ``runs/release_1_4_groundwork.rst``)
+   * - R8-2
+     - high
+     - With the 578 ps budget kept, the ``cr_`` inputs would read about -20 ps at 800 ps, and a later capture clock
+       would take hold at FF under the margin.
+     - The east budgets keep 65% of the cycle (520 ps) and the ADC budget 40% (320 ps); port skew within 40 ps.
+     - run ``count-800`` on release 1.3's delivered database: every ``cr_``, ``bb_`` and ``adc_`` bit meets the new
+       budgets, worst +33.3 ps (``bb_q[0]``) and +44.1 ps (``cr_err[3]``) at SS, +15.2 ps (``cr_err[0]``) at FF; port
+       skew 36.2 ps at SS (``runs/release_1_4_count.rst``). Sign-off's port budgets and skew at ``ddc_fast`` follow
+       its layout
+   * - R8-3
+     - medium
+     - The power headroom counted the macros' 1.8 mW of leakage as the cells', and priced SLVT from a master that the
+       flow bars.
+     - Headroom from cell leakage only, every swap priced per master from the Liberty, and no assumption on whether
+       the power goal or the 28% cap binds.
+     - run ``count-800``: 7,430 cells to SLVT (13.5% of cells) add 0.645 mW of Liberty leakage, and 7,991 RVT cells
+       back to LVT 0.088 mW; the power run with every swap reads 31.55 mW against 31.6 mW, so the power goal binds
+       before the cap. ``cell_power_mw`` and the SLVT share at ``ddc_fast`` follow its layout
+   * - R8-4
+     - medium
+     - A release at "the best period" would carry a relaxed target under the grade's name, since the locked limits fix
+       ``clk`` at 0.800 ns.
+     - The SDC stays at 800 ps; a miss after three attempts is listed in ``signoff/pending`` with its worst slack and
+       cause, and the README says that the level is not signed off.
+     - ``constraints/fast/func.sdc`` at 800 ps (``signoff run --early`` in CI); ``signoff/pending`` and the README at
+       the release of the grade, which is not built yet

@@ -105,3 +105,8 @@ fast-synth: fast-source
 # Constraints of the grade on its synthesized netlist
 fast-early: fast-synth
 	$(SIGNOFF) run signoff/ddc_fast.toml -D fast=$(FAST_DIR) --early $(FAST_DIR)/synth.v --out $(FAST_EARLY_OUT)
+
+# Read-only timing count of the delivered database at 800 ps, with an SLVT swap held in the timer's sessions
+.PHONY: fast-count
+fast-count:
+	COUNT_OUT=$(FAST_DIR)/count THREADS=$(THREADS) bash scripts/fast_count.sh

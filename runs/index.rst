@@ -413,6 +413,47 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0 router violations; DRC and LVS pass
      - 55,948 / 8,248 and 56,388 / 8,298
      - release 1.3
+   * - ``functions-889``, ``functions-800``
+     - 9
+     - bench, coverage and mutants at ``ddc``, ``ddc_eco``, ``ddc_metal`` (889 ps) and ``ddc_fast`` (800 ps)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 1.4 groundwork
+   * - ``synth-fast-trial``
+     - 9
+     - synthesis of ``ddc_fast`` at 800 ps, ``signoff run --early``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 54,253 / 7,313.6, equal to ``ddc_metal``'s netlist
+     - release 1.4 groundwork
+   * - ``count-800``
+     - 9
+     - read-only timing of release 1.3's ``ddc_metal`` database at 800 ps, SLVT swap in the timer
+     - -63.7, after the swap -35.3
+     - -9,467, after the swap -805
+     - +12.2 at FF, after the swap +7.6
+     - not run
+     - not run
+     - 56,388 / 8,298, 13.5% SLVT after the swap
+     - release 1.4 count
+   * - ``power-800``
+     - 9
+     - workload power of release 1.3's ``ddc_metal`` database at 889 and 800 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 26.98 and 29.90 mW of standard cells
+     - release 1.4 groundwork
+
 Records:
 
 - ``ddc_first_placement.rst``: the first placement of the full RTL (``place-w10-abcbuf``).
@@ -441,3 +482,8 @@ Records:
 - ``release_1_3_correlation.rst``: estimated against extracted slack by endpoint class on release 1.2's database, and
   the downsizing count.
 - ``release_1_3.rst``: release 1.3, area recovery (``route-trial-a`` to ``route-13f``, ``eco-13f``, ``metal-13f``).
+- ``release_1_4_groundwork.rst``: the bench at the period of a level, the function checks at 889 and 800 ps, the
+  trial synthesis of ``ddc_fast``, the power at 800 ps and the scan protocol assertion (``functions-889``,
+  ``functions-800``, ``synth-fast-trial``, ``power-800``, ``scan-protocol``).
+- ``release_1_4_count.rst``: the timing count of release 1.3's delivered database at 800 ps, with an SLVT swap priced
+  from the Liberty (``count-800``).

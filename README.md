@@ -129,6 +129,38 @@ class (`scripts/cell_classes.tcl`):
 | `route-spares` (release 1.2) | 42,761 | 8,271 | 99 | 1 | 731 | 115 | 1,624 | 923 | 4,337 | 600 | 59,462 | 2,643 |
 | `route-13f` (release 1.3) | 42,761 | 8,271 | 99 | 1 | 144 | 115 | 1,627 | 916 | 1,414 | 600 | 55,948 | 2,643 |
 
+## Release 1.4: the 1.25 GHz speed grade (in progress)
+
+Release 1.4 adds a speed grade of the block for a 5.0 GS/s transponder: the function of `ddc_metal` at four samples in
+and one baseband sample out per cycle of an 800 ps `clk`, in the same outline and pins, signed off as a fourth level
+`ddc_fast` (`signoff/ddc_fast.toml` on the locked `signoff/ddc_fast.limits.toml`). Its budgets keep their share of the
+cycle: 320 ps on `adc_`, 520 ps on `cr_` and `bb_`, and 40 ps of port skew (`constraints/fast/func.sdc`). It gets base
+layers of its own, which are not built yet, so the grade is not signed off. The three levels of release 1.3 are
+unchanged and rebuild from the same scripts.
+
+Closed so far, by the runs named, made on the tree of 1ef7450 (bench, cases, function checks, trial synthesis, CI from
+a clean clone of b3744ca) and of 871e6cf and later (the count and the power at 800 ps):
+- The testbench takes the `clk` period from `+period_ns` and the case set of that period, and stops on a set of
+  another period. Only the choice of the period and of the case set changed in `tb/ddc_tb.sv`. The 889 ps cases in
+  `tests/cases/` regenerate byte for byte, and the 800 ps set of the `ddc_metal` function is in
+  `tests/cases/period_800ps/` (`runs/release_1_4_groundwork.rst`).
+- `signoff run --only lock,design,bench,coverage,mutants` passes at `ddc_fast` at 800 ps and at `ddc`, `ddc_eco` and
+  `ddc_metal` at 889 ps, with the same coverage and mutant figures at all four (runs `functions-800`, `functions-889`).
+- A trial synthesis at 800 ps gives the same netlist as at 889 ps (54,253 cells, 7,313.6 um2), and `signoff run
+  --early` passes on it; CI runs both (run `synth-fast-trial`).
+- A read-only count of release 1.3's delivered database at 800 ps (run `count-800`, `runs/release_1_4_count.rst`).
+  Setup at SS: 526 endpoints under +10 ps, worst -63.7 ps, TNS -9,467 ps, in the IFFT (214), FFT (197), frame
+  sequencer to loop (43), NCO (34) and split (38) arithmetic. SLVT on the failing cones (7,430 cells, 13.5% of cells,
+  +0.65 mW of leakage) closes all but the 35 frame-sequencer-to-loop endpoints, which stay at -35.3 ps with every
+  logic cell already SLVT and need a registered frame end in the RTL. Every port bit meets the new budgets (worst
+  +33.3 ps at `bb_q[0]`, +44.1 ps at `cr_err[3]`, +239.6 ps on `adc_`; hold at FF at least +15.2 ps), and port skew is
+  36.2 ps against 40. Standard-cell power on the workload is 29.9 mW at 800 ps for the delivered design (run
+  `power-800`) and 31.55 mW with the whole swap, against 31.6 mW, so the power goal binds before the 28% cap.
+
+Open: the layout of the grade and its sign-off; the RTL change of the frame sequencer; an SLVT swap that sizes each
+path to its need rather than whole cones, to leave power margin; the one hold endpoint (+7.6 ps at FF) that the swap
+creates.
+
 ## What is closed and what is open
 
 Closed, by the clean-clone run `release-1.3` of 2e9c80f and stage by stage (runs `route-13f`, `eco-13f`, `metal-13f`): the specification,
@@ -155,8 +187,9 @@ Open or weak:
   in `doc/verification.rst`; the answer for `split_lane.sv:167` rests on reading the RTL and a differential run.
 - The metal-only change's database is rebuilt from its DEF, so it carries no router guides or pin-access data; a
   further change on it starts its routing afresh.
-- The hold exception on `scan_en` in shift mode rests on the shift protocol in the integration notes (Test); no bench
-  asserts it.
+- The hold exception on `scan_en` in shift mode rests on the shift protocol in the integration notes (Test). The
+  scan shift simulation asserts it on its own stimulus (`scan_en_protocol`), and a negative run shows the assertion
+  failing, but no tester pattern is checked.
 - Combinational power was not split by unit; the clock insertion (about 290 ps at SS) was not shortened; the bands of
   the floorplan are not enforced by placement regions; the restart after DRT-1231 has run only in a harness.
 - Power and IR drop are estimates (typical-only SRAM views with the stated macro powers added).
@@ -191,11 +224,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 | `make metal-xcheck` | the four-state check on the metal copy's RTL |
 | `make picture`, `make picture-routed` | the layout pictures in `runs/` from the placed and the routed database (`PICTURE_ODB`) |
 | `make scan-sim` | shifts a pattern through all 12 scan chains of a database (`SCAN_ODB`) |
-| `make power` | the flow's own power estimate of a database (`POWER_ODB`, default the clock-tree database) on the sustained workload: a gate-level run of the workload case, its SAIF and `report_power` at SS |
-| `make ci` | the landing checks (this is the test command): bank-conflict check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement and the spare cells, `signoff run --early` on the placed database and on the synthesized netlists of `ddc_eco` and `ddc_metal`, the floorplan and target checks and their failing inputs; about 10 minutes |
+| `make power` | the flow's own power estimate of a database (`POWER_ODB`, default the clock-tree database) on the sustained workload: a gate-level run of the workload case, its SAIF and `report_power` at SS; `scripts/power_estimate.sh --period-ns 0.8 --sdc constraints/fast/func.sdc --limits signoff/ddc_fast.limits.toml` runs it at 800 ps |
+| `make ci` | the landing checks (this is the test command): bank-conflict check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement and the spare cells, `signoff run --early` on the placed database and on the synthesized netlists of `ddc_eco`, `ddc_metal` and `ddc_fast`, the function checks of `ddc_fast`, the case regeneration and the wrong-period bench run, the floorplan and target checks and their failing inputs; about 10 minutes |
 | `make check` | holds the placed database to the floorplan and scan targets |
+| `make fast-source`, `make fast-synth`, `make fast-early` | the speed grade's copy of the tree with both patches at 800 ps (its 800 ps cases regenerated and compared), its trial synthesis into `build/fast/`, and `signoff run --early` on that netlist |
+| `make fast-cases` | regenerates `tests/cases/period_800ps/` from a patched copy of the working tree |
+| `make fast-count` | the read-only timing count of the delivered database at 800 ps, with its SLVT swap, into `build/fast/count/` |
 | `make record` | cells and area by class, hold cells by endpoint class and worst slack by corner and mode of a stage's database (`RECORD_ODB`, default the clock-tree database; `RECORD_SPEF` for extracted wires) |
-| `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` from `tests/scenarios.py` |
+| `python3 model/gen_cases.py` | regenerates the 889 ps testbench cases in `tests/cases/` from `tests/scenarios.py`; `--period-ns` gives another period's set |
 | `python3 model/quality.py` | signal-quality figures of the arithmetic |
 | `tests/unit/run_<unit>.sh` | unit testbenches, after `python3 model/dump_units.py` |
 
@@ -209,9 +245,9 @@ rebuild gives the same database. Make `build/` a link to a scratch folder if you
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `sim/` the macro models |
-| `tb/`, `tests/` | the top-level testbench, its scenarios and generated cases, unit benches, the four-state check |
+| `tb/`, `tests/` | the top-level testbench, its scenarios and generated case sets (889 ps in `tests/cases/`, 800 ps in `tests/cases/period_800ps/`), unit benches, the four-state check |
 | `model/` | the bit-accurate reference model, case generator, bank check and quality study |
-| `constraints/` | SDC by mode (`func`, `scan_shift`) |
+| `constraints/` | SDC by mode (`func`, `scan_shift`), and `fast/func.sdc` for the speed grade |
 | `flow/`, `Makefile` | the flow, one script per stage |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification plan, model |
