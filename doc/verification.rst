@@ -323,6 +323,10 @@ Each check that the project writes was run once on an input that it must reject.
      - a scratch copy whose bench skips the comparison with ``period_ps.txt``: the 800 ps run on ``tests/cases/`` ended
        in BENCH PASS, and the script reported ``fast_on_nominal did not fail`` and exit 1. A copy with 880 in
        ``tests/cases/period_ps.txt``: ``fast_on_nominal failed for another reason`` and ``nominal did not pass``, exit 1
+   * - 800 ps cases against the generator
+     - ``make fast-source``
+     - a scratch clone with one changed line in ``tests/cases/period_800ps/ramp/exp_clk.hex``: the differing line,
+       ``tests/cases/period_800ps differs from the patched model, run make fast-cases`` and ``fast_source: FAILED``
    * - 889 ps cases against the generator
      - ``tests/bench/run_cases_regenerate.sh``
      - a scratch copy with one changed byte in ``tests/cases/ramp/exp_clk.hex``: the differing line of that file and
