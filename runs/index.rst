@@ -433,6 +433,16 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - not run
      - 54,253 / 7,313.6, equal to ``ddc_metal``'s netlist
      - release 1.4 groundwork
+   * - ``gatesim-fast-synth``
+     - 9
+     - the 12 bench runs of ``ddc_fast`` at 800 ps on its synthesized netlist, four starts each
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 54,253 / 7,313.6
+     - release 1.4 groundwork
    * - ``count-800``
      - 9
      - read-only timing of release 1.3's ``ddc_metal`` database at 800 ps, SLVT swap in the timer
@@ -483,7 +493,7 @@ Records:
   the downsizing count.
 - ``release_1_3.rst``: release 1.3, area recovery (``route-trial-a`` to ``route-13f``, ``eco-13f``, ``metal-13f``).
 - ``release_1_4_groundwork.rst``: the bench at the period of a level, the function checks at 889 and 800 ps, the
-  trial synthesis of ``ddc_fast``, the power at 800 ps and the scan protocol assertion (``functions-889``,
-  ``functions-800``, ``synth-fast-trial``, ``power-800``, ``scan-protocol``).
+  trial synthesis of ``ddc_fast`` and its gate-level runs, the power at 800 ps and the scan protocol assertion
+  (``functions-889``, ``functions-800``, ``synth-fast-trial``, ``gatesim-fast-synth``, ``power-800``, ``scan-protocol``).
 - ``release_1_4_count.rst``: the timing count of release 1.3's delivered database at 800 ps, with an SLVT swap priced
   from the Liberty (``count-800``).

@@ -147,7 +147,8 @@ a clean clone of b3744ca) and of 871e6cf and later (the count and the power at 8
 - `signoff run --only lock,design,bench,coverage,mutants` passes at `ddc_fast` at 800 ps and at `ddc`, `ddc_eco` and
   `ddc_metal` at 889 ps, with the same coverage and mutant figures at all four (runs `functions-800`, `functions-889`).
 - A trial synthesis at 800 ps gives the same netlist as at 889 ps (54,253 cells, 7,313.6 um2), and `signoff run
-  --early` passes on it; CI runs both (run `synth-fast-trial`).
+  --early` passes on it; CI runs both (run `synth-fast-trial`). All 12 bench runs pass at 800 ps on that netlist
+  from four starts (run `gatesim-fast-synth`).
 - A read-only count of release 1.3's delivered database at 800 ps (run `count-800`, `runs/release_1_4_count.rst`).
   Setup at SS: 526 endpoints under +10 ps, worst -63.7 ps, TNS -9,467 ps, in the IFFT (214), FFT (197), frame
   sequencer to loop (43), NCO (34) and split (38) arithmetic. SLVT on the failing cones (7,430 cells, 13.5% of cells,
