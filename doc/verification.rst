@@ -394,6 +394,10 @@ at the nominal clock periods, so no case can catch them. The tool's own proof of
 and not in others: in run ``release-1.1b`` it proved 100 equivalent at ``ddc`` and left it a survivor at ``ddc_eco``.
 The numbers move from run to run with the count of mutants that the tool proves equivalent (96 and 103 in a run on the
 sources of release 1.0), so the place in the RTL identifies a survivor.
+At ``ddc_fast``, on the sources with both patches and the 800 ps cases, the same two control survivors remained,
+``fft_twiddle8.sv:239`` and ``ring_registers.sv:87`` (run ``functions-800``). The answers below do not depend on the
+``clk`` period, and that of ``ring_registers.sv:87`` holds with more room at 800 ps, where the clk domain captures the
+shadows sooner after the load.
 
 .. list-table::
    :header-rows: 1
