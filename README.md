@@ -139,7 +139,7 @@ layers of its own, which are not built yet, so the grade is not signed off. The 
 unchanged and rebuild from the same scripts.
 
 Closed so far, by the runs named, made on the tree of 1ef7450 (bench, cases, function checks, trial synthesis, CI from
-a clean clone of b3744ca) and of 871e6cf and later (the count and the power at 800 ps):
+clean clones of b3744ca and 24ff115, 492 and 489 s) and of 871e6cf and later (the count and the power at 800 ps):
 - The testbench takes the `clk` period from `+period_ns` and the case set of that period, and stops on a set of
   another period. Only the choice of the period and of the case set changed in `tb/ddc_tb.sv`. The 889 ps cases in
   `tests/cases/` regenerate byte for byte, and the 800 ps set of the `ddc_metal` function is in
@@ -156,7 +156,9 @@ a clean clone of b3744ca) and of 871e6cf and later (the count and the power at 8
   logic cell already SLVT and need a registered frame end in the RTL. Every port bit meets the new budgets (worst
   +33.3 ps at `bb_q[0]`, +44.1 ps at `cr_err[3]`, +239.6 ps on `adc_`; hold at FF at least +15.2 ps), and port skew is
   36.2 ps against 40. Standard-cell power on the workload is 29.9 mW at 800 ps for the delivered design (run
-  `power-800`) and 31.55 mW with the whole swap, against 31.6 mW, so the power goal binds before the 28% cap.
+  `power-800`) and 31.55 mW with the whole swap, against 31.6 mW, so the power goal binds before the 28% cap. With
+  every cell's leakage at the Liberty's mean over its states, rather than the timer's weighting, the swap reads
+  32.06 mW, over the goal.
 
 Open: the layout of the grade and its sign-off; the RTL change of the frame sequencer; an SLVT swap that sizes each
 path to its need rather than whole cones, to leave power margin; the one hold endpoint (+7.6 ps at FF) that the swap
