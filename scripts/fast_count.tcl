@@ -1,5 +1,6 @@
 # Timing count at the 800 ps clock
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/grade_record_paths.tcl
 suppress_message STA 1212
 
 proc setting {name default} {
@@ -251,67 +252,11 @@ read_parasitics
 set periods [lmap clock [all_clocks] { format %s=%g [get_name $clock] [get_property $clock period] }]
 say "$label: constraints $sdc_path, clocks $periods"
 
-# Name the class of a path from its start and end
-# The first rule that matches names the class. Paths between two other units are named by both units.
-proc unit_of {name} {
-  if {![regexp {^(u_[^./]+)\.} $name -> unit]} {
-    return "top level"
-  }
-  return $unit
-}
-proc on_macro {pin} {
-  if {[$pin is_top_level_port]} {
-    return 0
-  }
-  return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
-}
-proc path_class {start end launch capture} {
-  set start_name [get_full_name $start]
-  set end_name [get_full_name $end]
-  set from_port [$start is_top_level_port]
-  set to_port [$end is_top_level_port]
-  if {$from_port && [string match adc_* $start_name]} { return "west port (adc_ in)" }
-  if {$from_port && [string match cr_* $start_name]} { return "east port (cr_ in)" }
-  if {$to_port && [string match bb_* $end_name]} { return "east port (bb_ out)" }
-  if {($from_port && [string match scan_* $start_name]) || ($to_port && [string match scan_* $end_name])} {
-    return "scan ports"
-  }
-  if {$from_port && $start_name in {rst_n ring_rst_n}} { return "reset inputs" }
-  if {$from_port || $to_port} { return "ring ports" }
-  if {$launch ne $capture} { return "clock crossings" }
-  if {[string match */SI $end_name] || [string match scan_lockup* $end_name]} { return "scan chain" }
-  if {[string match */ENA $end_name]} { return "clock gate enables" }
-  if {[on_macro $start]} { return "macro reads" }
-  if {[on_macro $end]} { return "macro writes" }
-  set from_unit [unit_of $start_name]
-  set to_unit [unit_of $end_name]
-  if {$from_unit eq "u_frame_sequencer" && $to_unit eq "u_tracking_loop"} { return "frame sequencer to loop" }
-  if {[regexp {^u_nco_rotator\.(phase|frequency)\[.*/D$} $end_name]} { return "NCO recursion" }
-  if {$from_unit eq "u_fft" && $to_unit eq "u_fft"} { return "FFT arithmetic" }
-  if {$from_unit eq "u_ifft" && $to_unit eq "u_ifft"} { return "IFFT arithmetic" }
-  if {$from_unit eq $to_unit} { return "$from_unit internal" }
-  return "$from_unit to $to_unit"
-}
-
 # Time every endpoint on one side
-# Returns endpoint records {pin slack_ps class}, worst first, one per endpoint, and writes them to a table. Figures
-# come from a fresh path search, because the incremental worst slack can go stale after many cell swaps.
+# Returns endpoint records {pin slack_ps class}, worst first, one per endpoint, and writes them to a table.
 proc time_endpoints {side state} {
   global out_dir label
-  set worst {}
-  foreach end [find_timing_paths -path_delay $side -group_path_count 100000000] {
-    set pin [$end pin]
-    set name [get_full_name $pin]
-    set slack [expr {1e12 * [$end slack]}]
-    if {[dict exists $worst $name] && [lindex [dict get $worst $name] 1] <= $slack} continue
-    set start [get_property $end startpoint]
-    set launch [sta::get_property $end startpoint_clock]
-    set launch [expr {$launch in {NULL {}} ? "" : [get_name $launch]}]
-    set capture [$end target_clk]
-    set capture [expr {$capture in {NULL {}} ? "" : [get_name $capture]}]
-    dict set worst $name [list $pin $slack [path_class $start $pin $launch $capture] [get_full_name $start]]
-  }
-  set records [lsort -real -index 1 [dict values $worst]]
+  set records [endpoint_records $side]
   set table [open $out_dir/${label}_[expr {$side eq "max" ? "setup" : "hold"}]_$state.tsv w]
   puts $table "endpoint\tunit\tclass\tslack_ps\tstartpoint"
   foreach record $records {
@@ -501,42 +446,15 @@ proc port_table {state} {
 proc port_skew {state} {
   global out_dir label
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set inputs {}
-  set iterator [[sta::top_instance] pin_iterator]
-  while {[$iterator has_next]} {
-    set pin [$iterator next]
-    if {[sta::pin_direction $pin] in {input bidirect} && ![sta::is_clock_src $pin]} {
-      lappend inputs $pin
-    }
-  }
-  $iterator finish
-  set at_ports {}
-  foreach end [find_timing_paths -path_delay max -from $inputs -group_path_count 100000000] {
-    if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
-      dict set at_ports [get_full_name [[$end target_clk_path] pin]] 1
-    }
-  }
-  set outputs {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 100000000] {
-    if {[$end is_output_delay] && ![sta::is_clock [$end pin]]} {
-      lappend outputs [$end pin]
-    }
-  }
-  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
-    dict set at_ports [get_full_name $pin] 1
-  }
+  set at_ports [port_register_pins]
   set table [open $out_dir/${label}_skew_$state.tsv w]
   puts $table "clock\tregister\tlatency_ps\tmean_ps\toffset_ps"
   dict for {clock pins} $latencies {
-    set values [lmap {pin corners} $pins { lindex $corners 1 }]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lassign [port_offsets $pins $at_ports ""] mean rows
     set skew 0.0
     set farthest ""
-    dict for {pin corners} $pins {
-      set name [get_full_name $pin]
-      if {![dict exists $at_ports $name]} continue
-      set latency [lindex $corners 1]
-      set offset [expr {abs($latency - $mean)}]
+    foreach row $rows {
+      lassign $row name latency offset
       puts $table [join [list $clock $name [format %.2f [expr {1e12 * $latency}]] [format %.2f [expr {1e12 * $mean}]] \
         [format %.2f [expr {1e12 * $offset}]]] \t]
       if {$offset > $skew} {
