@@ -23,9 +23,17 @@ export THREADS
 export FFT_WIDTH
 export RTL_FILES
 
+# Parameters of a speed grade
+# Left empty, each takes the block's own value in flow/settings.tcl. A parameter that is set joins every stage's digest.
+FLOW_SDC ?= constraints/func.sdc
+FLOW_PARAMETERS := FLOW_PERIOD_PS FLOW_ABC_TARGET_PS FLOW_VT_POLICY FLOW_SKEW_CHAIN_ENDS FLOW_SLVT_TARGET_PS FLOW_SLVT_CAP_MW \
+  FLOW_QUANT_RESERVE_PS
+export FLOW_SDC $(FLOW_PARAMETERS)
+FLOW_SETTINGS := $(strip $(foreach name,$(FLOW_PARAMETERS),$(if $($(name)),$(name)=$($(name)))))
+
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 YOSYS := yosys -c
-SETTINGS := threads=$(THREADS) fft_width=$(FFT_WIDTH)
+SETTINGS := threads=$(THREADS) fft_width=$(FFT_WIDTH)$(if $(FLOW_SETTINGS), $(FLOW_SETTINGS))
 COMMON := flow/settings.tcl
 
 # Run a stage when the content of its inputs changed or its result is missing
@@ -63,23 +71,36 @@ pdn: floorplan
 	$(call stage,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(COMMON),$(OPENROAD) flow/pdn.tcl,$(BUILD)/pdn.odb)
 
 gplace: pdn
-	$(call stage,gplace,$(BUILD)/pdn.odb flow/gplace.tcl flow/scan.tcl constraints/func.sdc constraints/common.sdc $(COMMON),$(OPENROAD) flow/gplace.tcl,$(BUILD)/gplace.odb)
+	$(call stage,gplace,$(BUILD)/pdn.odb flow/gplace.tcl flow/scan.tcl $(FLOW_SDC) constraints/common.sdc $(COMMON),$(OPENROAD) flow/gplace.tcl,$(BUILD)/gplace.odb)
 
 spares: gplace
 	$(call stage,spares,$(BUILD)/gplace.odb flow/spares.tcl $(COMMON),$(OPENROAD) flow/spares.tcl,$(BUILD)/spares.odb)
 
 place: spares
-	$(call stage,place,$(BUILD)/spares.odb flow/place.tcl flow/place_report.tcl flow/scan.tcl constraints/func.sdc constraints/common.sdc $(COMMON),$(OPENROAD) flow/place.tcl,$(BUILD)/placed.odb)
+	$(call stage,place,$(BUILD)/spares.odb flow/place.tcl flow/place_report.tcl flow/scan.tcl $(FLOW_SDC) constraints/common.sdc $(COMMON),$(OPENROAD) flow/place.tcl,$(BUILD)/placed.odb)
 
 # Clock tree, routing and GDS at a fixed thread count
 # Their own settings stay private, so that asking for a later stage leaves the earlier stamps alone.
 ROUTE_THREADS := 6
 ROUTE_OPENROAD := THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
-cts route gds: private SETTINGS = threads=$(ROUTE_THREADS) fft_width=$(FFT_WIDTH)
-SDC_FILES := constraints/func.sdc constraints/common.sdc
+cts route gds: private SETTINGS = threads=$(ROUTE_THREADS) fft_width=$(FFT_WIDTH)$(if $(FLOW_SETTINGS), $(FLOW_SETTINGS))
+SDC_FILES := $(FLOW_SDC) constraints/common.sdc
 
-cts: place
-	$(call stage,cts,$(BUILD)/placed.odb flow/cts.tcl flow/scan.tcl flow/scan_leaf.tcl flow/ties.tcl flow/hold_cells.tcl $(SDC_FILES) $(COMMON),$(ROUTE_OPENROAD) flow/cts.tcl,$(BUILD)/cts.odb)
+# Workload activity of the placed netlist, which the priced SLVT step of the tree stage reads
+# ACTIVITY_ARGS gives the period, constraints and limits of the level to scripts/power_estimate.sh.
+ACTIVITY_ARGS ?=
+ACTIVITY_INPUTS = $(BUILD)/placed.odb scripts/power_estimate.sh scripts/power_report.tcl scripts/power_activity.py \
+  scripts/power_bench.cpp scripts/scan_netlist.tcl tb/ddc_tb.sv $(SDC_FILES) $(COMMON)
+.PHONY: activity
+activity: place
+	$(call stage,activity,$(ACTIVITY_INPUTS),bash scripts/power_estimate.sh --odb $(BUILD)/placed.odb --out $(BUILD)/activity $(ACTIVITY_ARGS),$(BUILD)/activity/window.saif)
+ifeq ($(FLOW_VT_POLICY),priced)
+CTS_INPUTS := activity
+CTS_FILES := flow/slvt_priced.tcl $(BUILD)/activity/window.saif
+endif
+
+cts: place $(CTS_INPUTS)
+	$(call stage,cts,$(BUILD)/placed.odb flow/cts.tcl flow/scan.tcl flow/scan_leaf.tcl flow/ties.tcl flow/hold_cells.tcl $(CTS_FILES) $(SDC_FILES) $(COMMON),$(ROUTE_OPENROAD) flow/cts.tcl,$(BUILD)/cts.odb)
 
 # Hold repair on extracted wires, in rounds of extraction and repair
 # Each round extracts in a session of its own, because extraction drops the router's patches from the database in
@@ -172,8 +193,8 @@ picture-routed: $(PICTURE_ODB)
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_TXT=$(BUILD)/routed_cells.txt PICTURE_WIRES=1 $(OPENROAD) flow/picture.tcl
 	python3 scripts/layout_picture.py --routed $(BUILD)/routed_cells.txt runs/layout_routed.png
 
-# Whole sign-off of the routed block, of its rounding ECO and of the metal-only change, with the project's own checks
-# of the targets that the command does not measure, and the views of all three databases
+# Whole sign-off of the routed block, of its rounding ECO, of the metal-only change and of the 1.25 GHz speed grade,
+# with the project's own checks of the targets that the command does not measure, and the views of all four databases
 .PHONY: signoff
 signoff: gds
 	$(SIGNOFF) run signoff/ddc.toml --out build/signoff
@@ -203,6 +224,13 @@ signoff: gds
 	$(MAKE) scan-sim SCAN_ODB=$(dir $(BUILD))metal/final.odb
 	$(MAKE) metal-xcheck
 	$(MAKE) views VIEWS_ODB=$(dir $(BUILD))metal/final.odb VIEWS_DIR=$(dir $(BUILD))metal/views
+	$(MAKE) fast
+	$(SIGNOFF) run signoff/ddc_fast.toml --out build/signoff_fast
+	$(FAST_FLOW) check CHECK_ODB=$(FAST_DIR)/cts.odb
+	$(FAST_FLOW) check CHECK_ODB=$(FAST_DIR)/final.odb
+	$(FAST_FLOW) targets
+	$(FAST_FLOW) scan-sim SCAN_ODB=$(FAST_DIR)/final.odb
+	$(FAST_FLOW) views
 
 # Hand-off views: LEF, Liberty and SPEF by corner, netlists, SDC by mode, pin order and GDS
 include flow/views.mk
@@ -213,5 +241,5 @@ include eco/eco.mk
 # Metal-only change on the spare cells of the delivered design (make metal)
 include eco/metal.mk
 
-# 1.25 GHz speed grade, trial synthesis (make fast)
+# 1.25 GHz speed grade (make fast)
 include eco/fast.mk

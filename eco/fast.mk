@@ -2,12 +2,27 @@
 
 FAST_DIR ?= $(dir $(BUILD))fast
 FAST_SOURCE := $(FAST_DIR)/src
-FAST_PATCHES := $(ECO_PATCH) eco/no_estimate_word.patch
+FAST_PATCHES := $(ECO_PATCH) eco/no_estimate_word.patch eco/loop_path.patch
 FAST_PERIOD_NS := 0.8
 FAST_PERIOD_PS := 800
+FAST_SDC := constraints/fast/func.sdc
+FAST_LIMITS := signoff/ddc_fast.limits.toml
 FAST_CASES := tests/cases/period_800ps
 FAST_EARLY_OUT ?= build/signoff_early_fast
 FAST_SETTINGS = fft_width=$(FFT_WIDTH) period=$(FAST_PERIOD_PS)
+
+# Flow parameters of the grade
+# ABC maps against the period. A target of 560 ps, which allows for the 232 ps that the loop path took beyond ABC's
+# own estimate (632 ps) in release 1.3's delivered layout, placed the loop path 14 ps worse and restructured little
+# else (run fast-place-abc). SLVT comes from the priced step after the tree only, up to its target slack and its cap.
+FAST_ABC_TARGET_PS ?= $(FAST_PERIOD_PS)
+FAST_SLVT_TARGET_PS ?= 25
+FAST_SLVT_CAP_MW ?= 1.0
+FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" FLOW_SDC=$(FAST_SDC) \
+  FLOW_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_ABC_TARGET_PS=$(FAST_ABC_TARGET_PS) FLOW_VT_POLICY=priced \
+  FLOW_SKEW_CHAIN_ENDS=1 FLOW_SLVT_TARGET_PS=$(FAST_SLVT_TARGET_PS) FLOW_SLVT_CAP_MW=$(FAST_SLVT_CAP_MW) \
+  FLOW_QUANT_RESERVE_PS=none \
+  ACTIVITY_ARGS="--period-ns $(FAST_PERIOD_NS) --sdc $(FAST_SDC) --limits $(FAST_LIMITS)"
 
 # Run a stage of the speed grade when the content of its inputs changed or its result is missing
 # $(1) stage, $(2) input files, $(3) command, $(4) result, $(5) more text for the digest
@@ -29,11 +44,12 @@ define fast_stage
 	fi
 endef
 
-.PHONY: fast fast-source fast-cases fast-synth fast-early
+.PHONY: fast fast-source fast-cases fast-synth fast-place fast-cts fast-route fast-early
 
-fast: fast-synth
+fast: fast-source
+	$(FAST_FLOW) gds
 
-# Apply both changes to a copy of a tree
+# Apply the grade's changes to a copy of a tree
 # $(1) copy
 FAST_PATCH_RUN = for patch in $(FAST_PATCHES); do \
   echo "applying $$patch"; (cd $(1) && patch -p1 < $(CURDIR)/$$patch) || exit 1; done
@@ -48,16 +64,6 @@ FAST_CASES_CHECK = rm -rf $(FAST_DIR)/cases_committed && \
     { head -n 20 $(FAST_DIR)/cases_diff.txt; \
       echo "$(FAST_CASES) differs from the patched model, run make fast-cases"; exit 1; }; } && \
   echo "800 ps cases equal the committed set"
-
-# Set the clk period for synthesis
-# The flow's settings fix the period that ABC maps against, and no flow script may change for this grade, so the
-# copy's own settings are edited. The edit must hit exactly one line, or the copy would keep the 889 ps target.
-FAST_SETTINGS_EDIT = ( settings=$(FAST_SOURCE)/flow/settings.tcl; \
-  lines=$$(grep -c 'set clock_period_ps ' $$settings); \
-  [ "$$lines" = 1 ] || { echo "$$settings: $$lines lines set clock_period_ps, expected 1"; exit 1; }; \
-  sed -i 's/^set clock_period_ps [0-9]*$$/set clock_period_ps $(FAST_PERIOD_PS)/' $$settings && \
-  { grep -x 'set clock_period_ps $(FAST_PERIOD_PS)' $$settings || \
-    { echo "$$settings: clock_period_ps is not a number"; exit 1; }; } )
 
 # Point the copy's design at the 800 ps clk and constraints, and at its own files
 # Sign-off reads a design's files from the project's root, so the copy's files, bench and case folder are rewritten
@@ -76,11 +82,12 @@ FAST_RELOCATE = python3 -c 'import json, sys; root, period = sys.argv[1], float(
     { echo "bench names no tests/cases/ to relocate"; exit 1; }; } && \
   { ! grep -n '"tests/cases' $(FAST_SOURCE)/tb/ddc_tb.sv || { echo "bench still names tests/cases"; exit 1; }; }
 
-# Export the committed tree, apply the rounding change and the metal-only change, and check the 800 ps cases
+# Export the committed tree, apply the rounding change, the metal-only change and the loop path, and check the 800 ps
+# cases
 fast-source:
 	$(call fast_stage,fast_source,$(FAST_PATCHES) eco/fast.mk,rm -rf $(FAST_SOURCE) && mkdir -p $(FAST_SOURCE) && \
 	  git archive HEAD | tar -x -C $(FAST_SOURCE) && $(call FAST_PATCH_RUN,$(FAST_SOURCE)) && $(FAST_CASES_CHECK) && \
-	  $(FAST_SETTINGS_EDIT) && $(FAST_RELOCATE),$(FAST_SOURCE)/design.json,tree=$(ECO_TREE))
+	  $(FAST_RELOCATE),$(FAST_SOURCE)/design.json,tree=$(ECO_TREE))
 
 # Regenerate the committed 800 ps cases from the patched model
 # The copy takes the working tree's files, committed or not, so that a change of the model or the scenarios goes into
@@ -95,12 +102,19 @@ fast-cases:
 	$(call FAST_PATCH_RUN,$(FAST_CASES_SOURCE))
 	cd $(FAST_CASES_SOURCE) && python3 model/gen_cases.py --period-ns $(FAST_PERIOD_NS) --output $(abspath $(FAST_CASES_OUT))
 
-# Trial synthesis of the copy at 800 ps
-# The copy's own script reads the copy's settings, where the period was set.
+# Synthesis, placement, clock tree and routing of the copy with the grade's parameters
 FAST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAST_SOURCE)/design.json"))["files"]))')
 fast-synth: fast-source
-	$(call fast_stage,fast_synth,$(FAST_RTL) $(FAST_SOURCE)/flow/synth.tcl $(FAST_SOURCE)/flow/settings.tcl,\
-	  BUILD_DIR=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" $(YOSYS) $(FAST_SOURCE)/flow/synth.tcl,$(FAST_DIR)/synth.v)
+	$(FAST_FLOW) synth
+
+fast-place: fast-source
+	$(FAST_FLOW) place
+
+fast-cts: fast-source
+	$(FAST_FLOW) cts
+
+fast-route: fast-source
+	$(FAST_FLOW) route
 
 # Constraints of the grade on its synthesized netlist
 fast-early: fast-synth

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # Views at the slow and fast corners
 # Setup is repaired at SS and hold at both, so one session holds both corners.
 read_corner_views
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_estimates
 set_cell_limits
 
@@ -215,19 +215,19 @@ puts [format "cts: %d ring clock delay buffers, ring_clk now %.1f ps before clk 
 proc is_register {inst} {
   return [string match *DF* [[$inst getMaster] getName]]
 }
-proc registers_after {net depth} {
+proc registers_after {net depth {data_pin D}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[is_register $inst]} {
-      if {[[$iterm getMTerm] getName] eq "D"} {
+      if {[[$iterm getMTerm] getName] eq $data_pin} {
         lappend found $inst
       }
     } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[registers_after [$output getNet] [expr {$depth - 1}]]
+          lappend found {*}[registers_after [$output getNet] [expr {$depth - 1}] $data_pin]
         }
       }
     }
@@ -267,58 +267,67 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "cts: [dict size $port_registers] port registers on clk"
-set clock_pins {}
-foreach cell [get_cells *] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {[dict exists $port_registers $inst]} {
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
-        dict set clock_pins $inst $pin
+# Move each register more than 15 ps late to its leaf driver's input net
+# Returns the number of moves kept, and keeps each moved register's first leaf.
+set raised_from {}
+proc raise_late_registers {registers clock_mean} {
+  set clock_pins {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $registers $inst]} {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          dict set clock_pins $inst $pin
+        }
       }
     }
   }
-}
-set clock_mean [mean_clock_arrival clk SS]
-set raised 0
-set waiting [dict keys $port_registers]
-for {set round 0} {$round < 3 && [llength $waiting]} {incr round} {
-  set moved {}
-  foreach inst $waiting {
-    set late [expr {[get_property [dict get $clock_pins $inst] arrival_max_rise] - $clock_mean}]
-    if {$late <= 15.0} continue
-    set clock_pin [$inst findITerm CLK]
-    set leaf [$clock_pin getNet]
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![is_buffer [[$driver getMaster] getName]]} continue
-    $clock_pin disconnect
-    $clock_pin connect [[$driver findITerm A] getNet]
-    lappend moved [list $inst $leaf $late]
-  }
-  estimate_parasitics -placement
-
-  # Put back each move that did not bring its register nearer the mean
-  set waiting {}
-  foreach move $moved {
-    lassign $move inst leaf late
-    set now [expr {[get_property [dict get $clock_pins $inst] arrival_max_rise] - $clock_mean}]
-    if {abs($now) >= abs($late)} {
+  set raised 0
+  set waiting [dict keys $registers]
+  for {set round 0} {$round < 3 && [llength $waiting]} {incr round} {
+    set moved {}
+    foreach inst $waiting {
+      set late [expr {[get_property [dict get $clock_pins $inst] arrival_max_rise] - $clock_mean}]
+      if {$late <= 15.0} continue
       set clock_pin [$inst findITerm CLK]
+      set leaf [$clock_pin getNet]
+      set driver ""
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![is_buffer [[$driver getMaster] getName]]} continue
       $clock_pin disconnect
-      $clock_pin connect $leaf
-    } else {
-      incr raised
-      lappend waiting $inst
-      puts [format "cts: %s raised from %s, %.1f ps late, now %.1f" [string map {\\ ""} [$inst getName]] \
-        [$leaf getName] $late $now]
+      $clock_pin connect [[$driver findITerm A] getNet]
+      lappend moved [list $inst $leaf $late]
     }
+    estimate_parasitics -placement
+
+    # Put back each move that did not bring its register nearer the mean
+    set waiting {}
+    foreach move $moved {
+      lassign $move inst leaf late
+      set now [expr {[get_property [dict get $clock_pins $inst] arrival_max_rise] - $clock_mean}]
+      if {abs($now) >= abs($late)} {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+      } else {
+        incr raised
+        lappend waiting $inst
+        if {![dict exists $::raised_from $inst]} {
+          dict set ::raised_from $inst $leaf
+        }
+        puts [format "cts: %s raised from %s, %.1f ps late, now %.1f" [string map {\\ ""} [$inst getName]] \
+          [$leaf getName] $late $now]
+      }
+    }
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
+  return $raised
 }
+set raised [raise_late_registers $port_registers [mean_clock_arrival clk SS]]
 puts "cts: $raised port register moves up the tree"
 
 # Size the tree's drivers by their load
@@ -414,9 +423,101 @@ global_connect
 # Read the constraints again with the tree built
 # Port budgets now count from a register at the mean clock arrival.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Raise the late chain ends with the port registers
+# Sign-off's port skew also counts the first and last flop of each chain, which are known only once the chains are
+# stitched along the tree.
+proc gated_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_buffer $master] || [string match INV* $master] || [string match CKINV* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+proc chain_end_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[string match scan_in* [$bterm getName]]} {
+      set ends [registers_after $net 6 SI]
+    } elseif {[string match scan_out* [$bterm getName]]} {
+      set ends [registers_before $net 6]
+    } else {
+      continue
+    }
+    foreach inst $ends {
+      if {[gated_root [[$inst findITerm CLK] getNet]] eq "clk"} {
+        dict set found $inst 1
+      }
+    }
+  }
+  return $found
+}
+if {$skew_chain_ends} {
+  set chain_ends [chain_end_registers]
+  set skew_registers [dict merge $port_registers $chain_ends]
+  puts "cts: [dict size $chain_ends] chain ends on clk, [dict size $skew_registers] registers on port paths"
+  set raised [raise_late_registers $skew_registers [mean_clock_arrival clk SS]]
+  puts "cts: $raised moves up the tree after stitching"
+
+  # Return raised registers that the sized tree left early to their first leaf
+  set clock_mean [mean_clock_arrival clk SS]
+  set raised_pins {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $raised_from $inst]} {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          dict set raised_pins $inst $pin
+        }
+      }
+    }
+  }
+  set lowered 0
+  dict for {inst leaf} $raised_from {
+    set clock_pin [dict get $raised_pins $inst]
+    set early [expr {[get_property $clock_pin arrival_max_rise] - $clock_mean}]
+    if {$early >= -15.0} continue
+    set iterm [$inst findITerm CLK]
+    set raised_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    estimate_parasitics -placement
+    set now [expr {[get_property $clock_pin arrival_max_rise] - $clock_mean}]
+    if {abs($now) >= abs($early)} {
+      $iterm disconnect
+      $iterm connect $raised_net
+      estimate_parasitics -placement
+    } else {
+      incr lowered
+      puts [format "cts: %s back on %s, %.1f ps early, now %.1f" [string map {\\ ""} [$inst getName]] \
+        [$leaf getName] [expr {-$early}] $now]
+    }
+  }
+  puts "cts: $lowered registers back on their first leaf"
+}
 
 # Tree figures before repair
 set report [open $build_dir/cts.rpt w]
@@ -466,6 +567,14 @@ foreach entry $slow_cells {
 estimate_parasitics -placement
 puts "cts: $vt_swaps logic cells moved to RVT"
 repair_timing -setup -setup_margin 15
+
+# Buy the remaining setup with SLVT by price, and return what the slack does not need
+# The workload activity of the placed netlist prices each cell's leakage and internal power.
+if {$vt_policy eq "priced"} {
+  source [file dirname [info script]]/slvt_priced.tcl
+  set priced [priced_slvt_step $slvt_target_ps $slvt_cap_mw $build_dir/activity/window.saif ddc_tb/dut $report]
+  set recovered [slvt_recovery $slvt_target_ps $report]
+}
 
 # Hold the macro inputs to 11 ps more
 # Extraction read the hold of 99 in 100 macro inputs at most 13.5 ps worse than this stage's estimate on the routed
@@ -534,7 +643,7 @@ set hold_steps [trim_hold_cells $hold_margin]
 restrict_hold_cells
 puts "cts: delay cells sized down $hold_steps steps"
 set hold_buffers [expr {[llength [$block getInsts]] - $count_before}]
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # Remove the buffers that only fed a scan input before the chains were reordered
@@ -568,9 +677,46 @@ say $report "ring_delay_buffers $ring_delay_buffers"
 say $report "rvt_swaps $vt_swaps"
 say $report "shift_leaf_changes_before_restitch $leaf_changes_before"
 say $report "shift_leaf_changes_after_restitch $leaf_changes_after"
+
+# Hold the port skew to 5% of the period
+# The registers on port paths must sit within 5% of the period of the clock's mean arrival at every corner, each
+# taken midway between its early and late arrival, as sign-off measures it.
+if {$skew_chain_ends} {
+  lassign [::clock_arrival::measure clk] clock_name clock_latencies clock_means
+  set skew_limit [expr {0.05 * $clock_period_ps}]
+  set skew_failures {}
+  dict for {corner mean} $clock_means {
+    set skew 0.0
+    set farthest ""
+    set counted 0
+    dict for {pin corners} $clock_latencies {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![dict exists $skew_registers $inst] || ![dict exists $corners $corner]} continue
+      incr counted
+      set offset [expr {1e12 * abs([dict get $corners $corner] - $mean)}]
+      if {$offset > $skew} {
+        set skew $offset
+        set farthest [string map {\\ ""} [$inst getName]]
+      }
+    }
+    set corner_name [string tolower $corner]
+    say $report [format "port_skew_%s_ps %.1f" $corner_name $skew]
+    say $report "port_skew_${corner_name}_farthest $farthest"
+    say $report "port_skew_${corner_name}_registers $counted"
+    if {$counted != [dict size $skew_registers]} {
+      lappend skew_failures "$counted of [dict size $skew_registers] port-path registers timed at $corner"
+    }
+    if {$skew > $skew_limit} {
+      lappend skew_failures [format "port skew %.1f ps at %s over %.1f ps" $skew $corner $skew_limit]
+    }
+  }
+}
 close $report
 report_clock_skew -setup > $build_dir/cts_skew.rpt
 report_clock_skew -hold >> $build_dir/cts_skew.rpt
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $build_dir/cts_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $build_dir/cts_hold.rpt
 report_checks -path_delay max -scenes SS -to [get_ports {bb_* scan_out*}] -format full_clock_expanded > $build_dir/cts_ports.rpt
+if {$skew_chain_ends && [llength $skew_failures]} {
+  error "cts: [join $skew_failures {; }]"
+}

@@ -155,6 +155,10 @@ proc downsize_candidates {family kept counts_var {max_loads 8}} {
       continue
     }
     set master [get_property $cell ref_name]
+    if {$::vt_policy eq "priced" && [string match *_ASAP7_75t_SL $master]} {
+      dict incr counts "priced SLVT"
+      continue
+    }
     if {![dict exists $family [base_name $master]]} {
       dict incr counts "no other size"
       continue

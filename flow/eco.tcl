@@ -38,7 +38,7 @@ proc is_filler {master} {
 # Views at the slow and fast corners
 read_corner_views
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_estimates
 set_clock_estimate
@@ -821,7 +821,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set quantizer_pins [register_pins u_bin_quant.out_word* D]
 say $report "setup_wns_ss_ps [slack_ps SS max]"

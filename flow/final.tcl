@@ -63,7 +63,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 set report [open $build_dir/final.rpt w]

@@ -13,7 +13,7 @@ global_connect
 
 # Read the functional constraints
 # A constraint that matches nothing only warns in the timer, so every message counts as a failure here.
-tee -file $build_dir/gplace_sdc.log {read_sdc constraints/func.sdc}
+tee -file $build_dir/gplace_sdc.log "read_sdc $func_sdc"
 set sdc_messages [read_text $build_dir/gplace_sdc.log]
 if {[regexp {WARNING|ERROR} $sdc_messages]} {
   lappend failures "constraints: [llength [regexp -all -inline {WARNING|ERROR} $sdc_messages]] messages from read_sdc"

@@ -11,7 +11,7 @@ read_corner_views
 
 # Constraints with the tree built
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_estimates
 set_clock_estimate

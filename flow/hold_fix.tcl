@@ -25,7 +25,7 @@ say $report "start $start_odb"
 # Views at the slow and fast corners
 read_corner_views
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_estimates
 set_routing_layers -clock M5-$signal_top_layer

@@ -4,7 +4,7 @@ source [file dirname [info script]]/scan.tcl
 set_thread_count $threads
 read_db $build_dir/spares.odb
 read_views SS 0
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_estimates
 set_cell_limits
 set block [ord::get_db_block]
@@ -25,9 +25,10 @@ repair_design
 detailed_placement
 
 # Setup repair at SS, LVT first and then with SLVT
+# Under the priced policy the repair stays LVT.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-if {[sta::worst_slack_cmd max] < 0} {
+if {$vt_policy eq "repair" && [sta::worst_slack_cmd max] < 0} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   foreach pattern $dont_use_cells {
     set_dont_use [get_lib_cells */$pattern]

@@ -13,6 +13,26 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set site asap7sc7p5t
 
+# Parameters of a speed grade
+# A grade passes its period, constraints, ABC target and threshold-voltage policy through the environment. The
+# defaults are the block's own, with which the released levels are built.
+proc flow_parameter {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set clock_period_ps [flow_parameter FLOW_PERIOD_PS 889]
+set func_sdc [flow_parameter FLOW_SDC constraints/func.sdc]
+set abc_target_ps [flow_parameter FLOW_ABC_TARGET_PS $clock_period_ps]
+set vt_policy [flow_parameter FLOW_VT_POLICY repair]
+set skew_chain_ends [flow_parameter FLOW_SKEW_CHAIN_ENDS 0]
+set slvt_target_ps [flow_parameter FLOW_SLVT_TARGET_PS 25.0]
+set slvt_cap_mw [flow_parameter FLOW_SLVT_CAP_MW 1.0]
+if {$vt_policy ni {repair priced}} {
+  error "settings: FLOW_VT_POLICY is $vt_policy, expected repair or priced"
+}
+
 # Standard cell libraries by threshold flavour and corner
 proc cell_libs {vt corner} {
   global lib_dir
@@ -43,6 +63,10 @@ set cell_lefs [list \
 # Cells kept out of mapping and repair
 # DFFHQx4 has no scan twin, and the adder cells are slower than the gates ABC builds.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1* HAxp5* *_ASAP7_75t_R}
+# Under the priced policy, SLVT comes only from the priced step after the tree, so every repair is kept from it.
+if {$vt_policy eq "priced"} {
+  lappend dont_use_cells *_ASAP7_75t_SL
+}
 
 # Buffers that a trace passes through
 # Every master that repair may insert on a net is listed, delay cells included, or a chain or net trace stops at it.
@@ -76,8 +100,7 @@ set signal_top_layer M7
 set signal_bottom_layer M2
 set clock_bottom_layer M4
 
-# Timing
-set clock_period_ps 889
+# SLVT budget
 set slvt_share_max 0.28
 
 # Views for an OpenROAD session at one corner

@@ -49,10 +49,11 @@ set constraints [open $constraints_file w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"
 close $constraints
-# Map against the clock period with ABC's own delay script
+# Map against the target delay with ABC's own delay script
 # A script with buffering and sizing (map -B 0.9, buffer, upsize, dnsize) gave 62% more cells for the same placed
-# timing; buffering and sizing are left to repair_design and repair_timing on the placed design.
-abc -D $clock_period_ps -constr $constraints_file {*}$liberty_args {*}$dont_use_args
+# timing; buffering and sizing are left to repair_design and repair_timing on the placed design. The target is the
+# clock period unless a speed grade sets one of its own.
+abc -D $abc_target_ps -constr $constraints_file {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 

@@ -129,7 +129,7 @@ write_spef $spef
 read_spef $spef
 
 # Build the timing model's constraints
-# The model is made from func.sdc with common.sdc inlined and its set_driving_cell left out. A driving cell on the
+# The model is made from the functional constraints with common.sdc inlined and its set_driving_cell left out. A driving cell on the
 # clock port would be counted into every arc of the model.
 set constraints [read_text constraints/common.sdc]
 set drivers [regsub -all -line {^set_driving_cell .*$} $constraints "" constraints]
@@ -137,9 +137,9 @@ if {$drivers == 0} {
   error "views: no set_driving_cell found in constraints/common.sdc"
 }
 set source_line "source constraints/common.sdc"
-set text [read_text constraints/func.sdc]
+set text [read_text $func_sdc]
 if {[string first $source_line $text] < 0} {
-  error "views: constraints/func.sdc no longer sources constraints/common.sdc"
+  error "views: $func_sdc no longer sources constraints/common.sdc"
 }
 set text [string map [list $source_line $constraints] $text]
 file mkdir $views_dir/work

@@ -5,7 +5,7 @@ read_db $::env(BOUNDARY_ODB)
 read_views $corner 0
 read_spef $::env(BOUNDARY_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # Mean, earliest and latest arrival of each clock

@@ -2,7 +2,8 @@
 source [file dirname [info script]]/../flow/settings.tcl
 suppress_message STA 1212
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/final.odb"}]
-set quant_slack_min_ps 300.0
+# The rounding change's reserve in front of the bin_quant registers; a grade that already carries the change gives none
+set quant_slack_min_ps [flow_parameter FLOW_QUANT_RESERVE_PS 300.0]
 set failures 0
 
 proc verdict {ok text} {
@@ -60,18 +61,20 @@ if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
-  read_sdc constraints/func.sdc
+  read_sdc $func_sdc
   set_propagated_clock [all_clocks]
 } else {
   puts "check_targets: note  no signal wires, timing on placement estimates with ideal clocks"
-  read_sdc constraints/func.sdc
+  read_sdc $func_sdc
   estimate_parasitics -placement
 }
 
 # Slack of the bin_quant stage
 # The late change adds rounding in front of these registers, so the stage must keep its reserve.
 set quant_data [get_pins -quiet {u_bin_quant.*/D}]
-if {[llength $quant_data] == 0} {
+if {$quant_slack_min_ps eq "none"} {
+  puts "check_targets: skip  bin_quant stage reserve, since the rounding change is in this netlist"
+} elseif {[llength $quant_data] == 0} {
   verdict 0 "no bin_quant registers found"
 } else {
   set paths [find_timing_paths -path_delay max -to $quant_data -group_path_count 1]

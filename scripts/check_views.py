@@ -8,7 +8,9 @@ import sys
 
 TOP = "claytonia_ddc"
 CORNER_VOLTAGES = {"SS": 0.63, "TT": 0.70, "FF": 0.77}
-MODE_PERIODS = {"func": {"clk": 889.0, "ring_clk": 5000.0}, "scan_shift": {"clk": 10000.0, "ring_clk": 10000.0}}
+# A speed grade names its own clk period, as the flow takes it
+CLK_PERIOD = float(os.environ.get("FLOW_PERIOD_PS") or 889.0)
+MODE_PERIODS = {"func": {"clk": CLK_PERIOD, "ring_clk": 5000.0}, "scan_shift": {"clk": 10000.0, "ring_clk": 10000.0}}
 EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 CUSTOMER_LAYERS = ["M%d" % index for index in range(1, 8)]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}

@@ -10,7 +10,7 @@ puts "downsize_count: reading $::env(DOWNSIZE_ODB) and $::env(DOWNSIZE_SPEF)"
 # Timing at SS, functional mode
 read_views SS 0
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(DOWNSIZE_SPEF)
 

@@ -147,6 +147,14 @@ if {$spef_path ne ""} {
   estimate_parasitics -placement
 }
 
+# Read the constraints again on the wires
+# The port budgets count from the register nearest the mean clock arrival, which the constraints choose when they are
+# read, so they are read again once the wires are known, as the flow's stages do.
+if {$tree} {
+  read_sdc $sdc_path
+  set_propagated_clock [all_clocks]
+}
+
 # Hold the constraints to the asked period
 set clk_period [get_property [get_clocks clk] period]
 if {$mode eq "func" && abs($clk_period - $period_ps) > 0.01} {

@@ -334,7 +334,7 @@ puts "slack_correlation: $mode mode, $wires wires, [$block getName]"
 read_corner_views
 set ::clock_tree_built 1
 if {$mode eq "func"} {
-  read_sdc constraints/func.sdc
+  read_sdc $func_sdc
 } elseif {$mode eq "shift"} {
   read_sdc constraints/scan_shift.sdc
   # Move the scan enable's case from the port to the flops' SE pins. With SE at 1 on a clock gate, OpenSTA disables
