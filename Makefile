@@ -226,11 +226,7 @@ signoff: gds
 	$(MAKE) views VIEWS_ODB=$(dir $(BUILD))metal/final.odb VIEWS_DIR=$(dir $(BUILD))metal/views
 	$(MAKE) fast
 	$(SIGNOFF) run signoff/ddc_fast.toml --out build/signoff_fast
-	$(FAST_FLOW) check CHECK_ODB=$(FAST_DIR)/cts.odb
-	$(FAST_FLOW) check CHECK_ODB=$(FAST_DIR)/final.odb
-	$(FAST_FLOW) targets
-	$(FAST_FLOW) scan-sim SCAN_ODB=$(FAST_DIR)/final.odb
-	$(FAST_FLOW) views
+	$(MAKE) fast-checks
 
 # Hand-off views: LEF, Liberty and SPEF by corner, netlists, SDC by mode, pin order and GDS
 include flow/views.mk

@@ -359,3 +359,50 @@ limits of the grade and the release 1.3 project. The plan was fixed before the w
        cause, and the README says that the level is not signed off.
      - ``constraints/fast/func.sdc`` at 800 ps (``signoff run --early`` in CI); ``signoff/pending`` and the README at
        the release of the grade, which is not built yet
+   * - R9-1
+     - high
+     - ``cell_power_mw`` at 800 ps: the plan priced SLVT by Liberty leakage (39 to 121 nW a cell), but the count's power
+       session measured about 170 nW a cell for its swap, two thirds of it internal power, and the 150 ps RVT
+       threshold takes about 0.41 mW back before any SLVT, so the headroom is about 1.3 mW and not 1.7.
+     - The RVT swap keeps its threshold and is booked first. The SLVT step prices every candidate by the difference of
+       its internal, switching and leakage power at SS in a power session on the workload simulated at 800 ps (the
+       activity stage's SAIF of the placed netlist), and stops at a cap of 1.0 mW.
+     - The tree stage's ``slvt_*`` lines and the stage records at placement, after the tree and after global routing
+       (``scripts/grade_record.sh``, power simulated at 800 ps); ``cell_power_mw`` at ``ddc_fast``
+       (``runs/release_1_4.rst``)
+   * - R9-2
+     - high
+     - ``repair_timing -setup`` after the tree (15 ps margin) and at global route (10 ps) may pick SLVT by slack alone,
+       after the priced step and its recovery; at 889 ps the flow's repair put 135 of the design's 162 SLVT cells on one
+       path.
+     - Under the grade's Vt policy SLVT is on the dont_use list of every repair (``flow/settings.tcl``), placement
+       repair stays LVT, and the downsizing on extracted wires leaves SLVT cells alone. Only the priced step swaps to
+       SLVT, with ``replace_cell``.
+     - The stage records' SLVT count after the tree, after global routing and in the final database, against the
+       priced step's own count (``runs/release_1_4.rst``)
+   * - R9-3
+     - high
+     - Sign-off's port skew covers 94 registers, 23 of them chain ends, but the tree stage raised only the ``adc_``,
+       ``cr_`` and ``bb_`` flops, and before the chains were stitched again, so on a new tree a chain end can land on any
+       leaf.
+     - With ``FLOW_SKEW_CHAIN_ENDS``, the tree stage raises late chain ends and port registers again after the chains are
+       stitched along the tree, returns raised registers that the sized tree left early, and fails when the port skew of
+       the 94 registers is over 5% of the period at any corner.
+     - The tree stage's ``port_skew_*`` lines; run ``fast-tree-a`` failed on them (47.6 ps at SS) before the chain ends
+       were traced through the clock gates; sign-off's clocks check at ``ddc_fast`` (``runs/release_1_4.rst``)
+   * - R9-4
+     - medium
+     - A recovery pass that takes an XNOR2x2 from LVT to RVT would be timed wrongly at one corner, since the RVT views of
+       XOR, XNOR and half adders have different arcs at SS and FF, and RVT is on every repair's dont_use list.
+     - The recovery returns SLVT cells to LVT only. LVT reaches RVT only through the swap after the tree, with its
+       exclusions.
+     - ``slvt_recovery`` in ``flow/slvt_priced.tcl``; the stage records' cells by Vt and class; sign-off's timing at SS
+       and FF
+   * - R9-5
+     - medium
+     - ``cell_area_um2``: a tighter ABC target that spends the 500 um2 of room could reach 8,800 um2 before the repair at
+       800 ps, the hold cells and the loop patch are added, and 500 um2 of arithmetic costs about 0.8 mW.
+     - The room is spent in order (loop patch, hold cells, repair, then ABC), and the ABC target is judged at placement
+       on slack, area and power together.
+     - Runs ``fast-place-a`` and ``fast-place-abc`` at placement (560 ps placed the loop class 14 ps worse for 2.6 um2
+       and 0.02 mW more, so the grade maps against the period); ``cell_area_um2`` at ``ddc_fast``

@@ -124,3 +124,19 @@ fast-early: fast-synth
 .PHONY: fast-count
 fast-count:
 	COUNT_OUT=$(FAST_DIR)/count THREADS=$(THREADS) bash scripts/fast_count.sh
+
+# The project's own checks of the grade's databases, and its hand-off views
+# The outline is the frozen design's, so the starting utilization is that of the frozen floorplan.
+.PHONY: fast-checks
+fast-checks: fast-source
+	$(FAST_FLOW) check CHECK_ODB=$(FAST_DIR)/cts.odb CHECK_START=$(BUILD)/floorplan.odb
+	$(FAST_FLOW) check CHECK_ODB=$(FAST_DIR)/final.odb CHECK_START=$(BUILD)/floorplan.odb
+	$(FAST_FLOW) targets
+	$(FAST_FLOW) scan-sim SCAN_ODB=$(FAST_DIR)/final.odb
+	$(FAST_FLOW) views
+
+# Prove the loop-path patch equal to the copy with the other two patches, register for register
+# The proof takes about 18 minutes on one thread, so CI leaves it out.
+.PHONY: fast-equiv
+fast-equiv:
+	bash tests/equiv/run_loop_path_equiv.sh --out $(FAST_DIR)/equiv

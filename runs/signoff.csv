@@ -38,6 +38,25 @@ ddc_eco,setup_slack_ns,0.025264
 ddc_eco,synth_cells,54121
 ddc_eco,timed_endpoints,34594
 ddc_eco,wire_length_um,254931
+ddc_fast,bench_cycles,7779
+ddc_fast,bench_loop_latency_cycles,10
+ddc_fast,bench_out_samples_per_cycle,1
+ddc_fast,bench_steady_end_ns,6212.2
+ddc_fast,bench_steady_start_ns,221.8
+ddc_fast,cell_area_um2,8340.88
+ddc_fast,cell_power_mw,30.1271
+ddc_fast,core_area_um2,16059.9
+ddc_fast,die_area_um2,17203.9
+ddc_fast,excepted_endpoints,398
+ddc_fast,exceptions,12
+ddc_fast,hold_slack_ns,0.012826
+ddc_fast,max_delays_ns,4.8
+ddc_fast,period_ns,0.8
+ddc_fast,power_mw,107.485
+ddc_fast,setup_slack_ns,0.01952
+ddc_fast,synth_cells,54322
+ddc_fast,timed_endpoints,34597
+ddc_fast,wire_length_um,252117
 ddc_metal,bench_cycles,7000
 ddc_metal,bench_loop_latency_cycles,10
 ddc_metal,bench_out_samples_per_cycle,1
