@@ -112,7 +112,7 @@ if {$step in {func scan_shift}} {
     error "views: no $spef, run the SS step first"
   }
   read_spef $spef
-  read_sdc constraints/$step.sdc
+  read_sdc [expr {$step eq "func" ? $func_sdc : "constraints/$step.sdc"}]
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $views_dir/${top}_$step.sdc
   puts "views: wrote the $step constraints"
