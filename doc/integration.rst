@@ -179,6 +179,99 @@ registers on ``clk`` arrive within 36 ps of the mean at SS (port skew in sign-of
      - +350.6
      - +47.5
 
+The 1.25 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade ``ddc_fast`` drops into the same place with the same pins. Only its timing differs: ``clk`` runs at
+800 ps (``constraints/fast/func.sdc``), and the budgets keep their share of the cycle. ``ring_clk``, scan shift and the
+ring budgets are unchanged, and so are the drivers and loads.
+
+.. list-table:: Budgets of the speed grade, counted from the mean clock arrival (ps)
+   :header-rows: 1
+
+   * - ports
+     - block at 889 ps
+     - speed grade at 800 ps
+   * - ``adc_data`` inputs
+     - 356
+     - 320
+   * - ``cr_err``, ``cr_err_valid`` inputs
+     - 578
+     - 520
+   * - ``bb_`` outputs
+     - 578
+     - 520
+   * - ``scan_in`` inputs, ``scan_out`` outputs (func mode)
+     - 356
+     - 320
+   * - port skew
+     - 44
+     - 40
+
+The grade's layout is its own, so its tree differs. The figures below are from ``scripts/boundary_timing.tcl`` on the
+grade's routed database of run ``fast-c``, with sign-off's extraction at each corner. The ``cr_`` inputs have the least
+room: keep the wire from the carrier-recovery block within the 520 ps.
+
+.. list-table:: Insertion delay of the speed grade (ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean
+     - earliest
+     - latest
+   * - ``clk``
+     - SS
+     - 314.1
+     - 237.6
+     - 404.1
+   * - ``clk``
+     - FF
+     - 182.2
+     - 137.9
+     - 228.7
+   * - ``ring_clk``
+     - SS
+     - 294.8
+     - 272.0
+     - 319.2
+   * - ``ring_clk``
+     - FF
+     - 165.6
+     - 153.1
+     - 179.3
+
+.. list-table:: Worst slack at the ports of the speed grade, func mode (ps)
+   :header-rows: 1
+
+   * - ports
+     - setup at SS
+     - hold at FF
+   * - ``adc_data`` inputs
+     - +206.5
+     - +30.5
+   * - ``cr_err``, ``cr_err_valid`` inputs
+     - +21.2
+     - +26.5
+   * - ``ring_din``, ``ring_shift``, ``ring_load`` inputs
+     - +1,942.4
+     - +14.9
+   * - ``scan_in`` inputs
+     - +232.2
+     - +24.3
+   * - ``bb_`` outputs
+     - +120.7
+     - +38.4
+   * - ``ring_dout`` outputs
+     - +2,343.5
+     - +43.8
+   * - ``scan_out`` outputs
+     - +227.9
+     - +45.3
+
+The port registers and chain ends on ``clk`` arrive within 37.5 ps of the mean at SS (sign-off's port skew), against the
+40 ps allowed.
+
 Power and supply
 ----------------
 
@@ -255,8 +348,9 @@ buffer.
 Views
 -----
 
-Two databases are handed over: the frozen design and the same design after the rounding ECO. ``make signoff`` builds
-both from a clean checkout, signs both off, and writes and checks the views of both.
+Four databases are handed over: the frozen design, the same design after the rounding ECO, the metal-only change on
+it, and the 1.25 GHz speed grade. ``make signoff`` builds all four from a clean checkout, signs them off, and writes and
+checks the views of each.
 
 .. list-table:: Databases
    :header-rows: 1
@@ -276,6 +370,16 @@ both from a clean checkout, signs both off, and writes and checks the views of b
      - ``build/eco/final.odb``
      - ``build/eco/views/``
      - ``signoff/ddc_eco.toml``
+   * - metal-only change
+     - ``make metal``
+     - ``build/metal/final.odb``
+     - ``build/metal/views/``
+     - ``signoff/ddc_metal.toml``
+   * - 1.25 GHz speed grade
+     - ``make fast``
+     - ``build/fast/final.odb``
+     - ``build/fast/views/`` (``make fast-checks``)
+     - ``signoff/ddc_fast.toml``
 
 The hand-off views are built from the routed database by ``make views``, each in its own OpenROAD session, and checked
 by ``scripts/check_views.py`` before the target ends. By default the views of ``build/ddc/final.odb`` are written to

@@ -297,6 +297,24 @@ after the last, so an intact run exercises the rule only at the ends of the shif
 (run ``route-13f``) it held over 1,444 edges of each clock. The check covers the bench's stimulus, not a tester's
 pattern.
 
+Loop path of the speed grade
+----------------------------
+
+The speed grade's copy carries a third patch, ``eco/loop_path.patch``, which moves the tracking loop's selects from
+the head of the integrator's cone to its end. It adds no register, so ``make fast-equiv``
+(``tests/equiv/run_loop_path_equiv.sh``) proves the copy with three patches equal to the copy with two, register for
+register. Both are read with ``read_slang``, flattened, and cut at every flop and macro, so that each flop's next state,
+each flop's clock, each macro input and each output is a point of its own, and ``equiv_simple`` must prove all of them.
+An unproven point ends the run with exit 1, and a run that cannot finish with exit 2. The proof takes about 18 minutes
+on one thread, so CI leaves it out. It proved 9,645 of 9,645 points (8,478 flop next-state bits, 477 flop clocks, 648
+macro input bits and 42 output bits) on the patch of release 1.4.
+
+The bench, coverage and mutants pass on the three-patch copy with the figures of the two-patch copy: 12 of 12 runs,
+99.8% of lines, 97.1% of branches, 30 of 30 and 18 of 20 mutants, with the same two survivors. The unit benches of the
+tracking loop and the register ring do not build on the copy, because the patch adds the ports ``ifbin`` and
+``ifbin_pending``. They were run on copies with the two connections added, which passed, and the committed benches
+were left as they are.
+
 Project checks and their failing inputs
 ---------------------------------------
 
@@ -379,6 +397,20 @@ Each check that the project writes was run once on an input that it must reject.
        (raised at the start of the second): ``FAIL  scan_en_protocol: scan_en is 0 at the clk shift edge`` and SCAN FAIL
        in each case, while the intact run passes. With the assertion silenced in a scratch copy, both faults failed only
        through the chain comparison
+   * - loop-path equivalence
+     - ``tests/equiv/run_loop_path_equiv.sh``
+     - ``tests/equiv/run_loop_path_negative.sh`` takes the pending bin's clamp where the current bin's belongs in a
+       copy of ``eco/loop_path.patch``: 35 of 9,645 points unproven, all of them ``u_tracking_loop.integrator`` next
+       state bits, and exit 1
+   * - port skew at the tree stage
+     - ``flow/cts.tcl`` with ``FLOW_SKEW_CHAIN_ENDS=1``
+     - run ``fast-tree-a``, whose tree left ``u_adc_input.adc_word[16]`` 47.6 ps from the mean at SS: ``cts: port skew
+       47.6 ps at SS over 40.0 ps`` and the stage failed
+   * - stage record of the grade
+     - ``scripts/grade_record.sh``
+     - ``tests/record/run_negative.sh`` on a finished record: a missing database or parasitics file, constraints and
+       limits of another period, an unreadable database and records with a section or figure removed: RECORD FAIL in
+       each of its 17 cases
    * - unit benches
      - ``tests/unit/run_<unit>.sh``
      - a corrupted expected line or a missing vector folder (FFT, bin quantizer, loop, NCO), or deliberate faults in a

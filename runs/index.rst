@@ -463,6 +463,46 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - not run
      - 26.98 and 29.90 mW of standard cells
      - release 1.4 groundwork
+   * - ``fast-place-a``
+     - 9
+     - placement of ``ddc_fast`` at 800 ps, two patches, ABC at the period
+     - -95.6
+     - -3,562
+     - not run
+     - 0
+     - not run
+     - 53,927 / 7,932.1, 24.64 mW
+     - release 1.4
+   * - ``fast-place-abc``
+     - 9
+     - as ``fast-place-a`` with ABC at 560 ps
+     - -110.1
+     - -4,244
+     - not run
+     - 0
+     - not run
+     - 53,932 / 7,934.7, 24.66 mW
+     - release 1.4
+   * - ``fast-tree-a``
+     - 9
+     - clock tree on ``fast-place-a``, without the SLVT step
+     - -106.0
+     - -3,787
+     - +13.1 at FF
+     - not run
+     - not run
+     - failed on port skew, 47.6 ps at SS
+     - release 1.4
+   * - ``fast-c``
+     - 9
+     - ``ddc_fast`` with the loop patch and the priced SLVT step, to sign-off
+     - +19.5
+     - 0
+     - +12.8 at FF
+     - 0
+     - 0
+     - 56,805 / 8,340.9, 30.13 mW, 0.1% SLVT; SIGNOFF PASS
+     - release 1.4
 
 Records:
 
@@ -497,3 +537,5 @@ Records:
   (``functions-889``, ``functions-800``, ``synth-fast-trial``, ``gatesim-fast-synth``, ``power-800``, ``scan-protocol``).
 - ``release_1_4_count.rst``: the timing count of release 1.3's delivered database at 800 ps, with an SLVT swap priced
   from the Liberty (``count-800``).
+- ``release_1_4.rst``: release 1.4, the speed grade ``ddc_fast`` laid out and signed off at 800 ps (``fast-place-a``,
+  ``fast-place-abc``, ``fast-tree-a``, ``fast-c``), and the clean-clone run ``release-1.4``.
