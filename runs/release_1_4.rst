@@ -56,6 +56,16 @@ stage's own estimate up to the routed database and on extracted wires after it.
 The loop patch moved the loop class from -95.6 ps to +7.8 ps at placement, which closed placement with LVT alone
 (worst +1.4 ps, in the IFFT). The plain ABC target was kept.
 
+Released levels
+---------------
+
+The flow parameters leave the block's stages as they were. A build of ``ddc`` with the release 1.4 scripts (run
+``rebuild-14``, from a copy of the working tree with the parameters in place) gave ``synth.v`` and every database from
+``floorplan.odb`` to ``final.odb``, with ``final.def`` and ``final.v``, equal byte for byte to those of the clean-clone
+run ``release-1.3``. The GDS differed only in its header's date. Its ``groute.odb`` also equals ``release-1.3``'s; the
+working build of release 1.3 (``route-13f``) has a ``groute.odb`` that differs from both while its later databases are
+equal, so that file's bytes are not repeatable, and the routed databases are compared instead.
+
 Stage records of ``fast-c``
 ---------------------------
 
@@ -186,6 +196,32 @@ it wrote the grade's 19 figures to ``runs/signoff.csv``. The project's own check
 floorplan, spare and chain check on the tree and final databases (115 of 115 each), the target check (SLVT 0.1% of
 56,805 cells), the scan shift simulation with the ``scan_en`` protocol assertion, and the views (``VIEWS PASS``).
 
+Sign-off's power at SS on the workload, by class, against the frozen design of release 1.3 at 889 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``ddc`` at 889 ps
+     - ``ddc_fast`` at 800 ps
+   * - clock tree
+     - 4.77 mW
+     - 5.33 mW
+   * - sequential
+     - 9.66 mW
+     - 10.68 mW
+   * - combinational
+     - 12.37 mW
+     - 14.12 mW
+   * - standard cells in all
+     - 26.80 mW
+     - 30.13 mW
+
+The tree's insertion is 314 ps at SS (301 ps in release 1.3), and its clock-pin slew at TT 48.4 ps. Sign-off's gate-level
+check ran the 12 bench runs at 800 ps on the synthesized netlist and on the final one, each from three random starts
+and from all ones, and all 24 passed; the final half had waited for a layout. The scan shift simulation with the ``scan_en``
+protocol assertion passed on the grade's final database.
+
 Worst setup path at SS of every level, from sign-off's timing reports:
 
 .. list-table::
@@ -211,6 +247,36 @@ Worst setup path at SS of every level, from sign-off's timing reports:
      - +19.5 ps
      - FFT arithmetic
      - ``u_fft.u_butterfly2.out_im[12]`` to ``u_fft.u_twiddle1.g_lane[1].product_real_sum[7]``
+
+Clean clone
+-----------
+
+Run ``release-1.4`` is one ``make signoff`` from a clean clone of 526eb20 beside the locked limits, with ``build/`` a
+link to an empty folder, and ``make fast`` started in the same clone beside it, so that the grade's stages were built
+while the three released levels ran. ``make signoff`` builds and signs off the four levels in turn and finds the grade's
+stages up to date when it reaches them. Later commits change only records and documents.
+
+- ``make fast`` built the grade in 87 minutes (5,243 s). Its placed, tree, routed and final databases, with
+  ``final.def`` and ``final.v``, equal those of ``fast-c`` byte for byte, so ``fast-c``'s stage records and sign-off
+  are this build's.
+- The frozen design's databases from placement to ``final.odb``, with ``final.def`` and ``final.v``, equal release
+  1.3's (``release-1.3``) byte for byte, and its whole sign-off gave SIGNOFF PASS (29 passed).
+- ``signoff run --release`` on the clone's databases: SIGNOFF PASS at ``ddc`` (29 passed) and at ``ddc_fast`` (30
+  passed, the lock and the record compared). This had been open since release 1.3, where it ran on the stage-by-stage
+  databases only.
+- ``make fast-equiv`` in the clone proved 9,645 of 9,645 points in 1,072 s.
+
+At the commit of this record the clone's ``make signoff`` was still running: it had finished the frozen design with its
+checks and views and was building the rounding ECO; ``ddc_eco``, ``ddc_metal`` and the grade's turn, with their
+``--release`` runs, were still to come.
+
+CI
+--
+
+CI (``make ci`` through ``.ci/run``) from a clean clone of 526eb20 with an empty HOME passed 16 of 16 checks in 583 s,
+with two flow builds running beside it. It synthesizes the grade with its parameters and runs ``signoff run --early``
+on that netlist, and the function checks of ``ddc_fast``. It does not run the loop-path proof (about 18 minutes) or the
+stage record's negative test, which needs a finished record of a database.
 
 The loop path
 -------------

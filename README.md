@@ -129,55 +129,84 @@ class (`scripts/cell_classes.tcl`):
 | `route-spares` (release 1.2) | 42,761 | 8,271 | 99 | 1 | 731 | 115 | 1,624 | 923 | 4,337 | 600 | 59,462 | 2,643 |
 | `route-13f` (release 1.3) | 42,761 | 8,271 | 99 | 1 | 144 | 115 | 1,627 | 916 | 1,414 | 600 | 55,948 | 2,643 |
 
-## Release 1.4: the 1.25 GHz speed grade (in progress)
+## Release 1.4: the 1.25 GHz speed grade
 
 Release 1.4 adds a speed grade of the block for a 5.0 GS/s transponder: the function of `ddc_metal` at four samples in
 and one baseband sample out per cycle of an 800 ps `clk`, in the same outline and pins, signed off as a fourth level
 `ddc_fast` (`signoff/ddc_fast.toml` on the locked `signoff/ddc_fast.limits.toml`). Its budgets keep their share of the
-cycle: 320 ps on `adc_`, 520 ps on `cr_` and `bb_`, and 40 ps of port skew (`constraints/fast/func.sdc`). It gets base
-layers of its own, which are not built yet, so the grade is not signed off. The three levels of release 1.3 are
-unchanged and rebuild from the same scripts.
+cycle: 320 ps on `adc_`, 520 ps on `cr_` and `bb_`, and 40 ps of port skew (`constraints/fast/func.sdc`). The grade has
+base layers of its own, built by `make fast` into `build/fast/` from a copy of the tree with three patches: the
+rounding change, the no-estimate word and the grade's loop path (`runs/release_1_4.rst`):
 
-Closed so far, by the runs named, made on the tree of 1ef7450 (bench, cases, function checks, trial synthesis, CI from
-clean clones of b3744ca and 24ff115, 492 and 489 s) and of 871e6cf and later (the count and the power at 800 ps):
-- The testbench takes the `clk` period from `+period_ns` and the case set of that period, and stops on a set of
-  another period. Only the choice of the period and of the case set changed in `tb/ddc_tb.sv`. The 889 ps cases in
-  `tests/cases/` regenerate byte for byte, and the 800 ps set of the `ddc_metal` function is in
-  `tests/cases/period_800ps/` (`runs/release_1_4_groundwork.rst`).
-- `signoff run --only lock,design,bench,coverage,mutants` passes at `ddc_fast` at 800 ps and at `ddc`, `ddc_eco` and
-  `ddc_metal` at 889 ps, with the same coverage and mutant figures at all four (runs `functions-800`, `functions-889`).
-- A trial synthesis at 800 ps gives the same netlist as at 889 ps (54,253 cells, 7,313.6 um2), and `signoff run
-  --early` passes on it; CI runs both (run `synth-fast-trial`). All 12 bench runs pass at 800 ps on that netlist
-  from four starts (run `gatesim-fast-synth`).
-- A read-only count of release 1.3's delivered database at 800 ps (run `count-800`, `runs/release_1_4_count.rst`).
-  Setup at SS: 526 endpoints under +10 ps, worst -63.7 ps, TNS -9,467 ps, in the IFFT (214), FFT (197), frame
-  sequencer to loop (43), NCO (34) and split (38) arithmetic. SLVT on the failing cones (7,430 cells, 13.5% of cells,
-  +0.65 mW of leakage) closes all but the 35 frame-sequencer-to-loop endpoints, which stay at -35.3 ps with every
-  logic cell already SLVT and need a registered frame end in the RTL. Every port bit meets the new budgets (worst
-  +33.3 ps at `bb_q[0]`, +44.1 ps at `cr_err[3]`, +239.6 ps on `adc_`; hold at FF at least +15.2 ps), and port skew is
-  36.2 ps against 40. Standard-cell power on the workload is 29.9 mW at 800 ps for the delivered design (run
-  `power-800`) and 31.55 mW with the whole swap, against 31.6 mW, so the power goal binds before the 28% cap. With
-  every cell's leakage at the Liberty's mean over its states, rather than the timer's weighting, the swap reads
-  32.06 mW, over the goal.
+- The flow takes the period, the constraints, ABC's target, the Vt policy and the port-skew registers as parameters
+  (`FLOW_*` in `flow/settings.tcl`), whose defaults are the block's, so the three released levels rebuild byte for
+  byte from the same scripts.
+- `eco/loop_path.patch` moves the loop's selects from the head of the integrator's cone to its end. It is proved equal
+  to the two-patch RTL point for point (`make fast-equiv`, 9,645 of 9,645 points) and moved the loop class from
+  -95.6 ps to +7.8 ps at placement.
+- SLVT comes from one priced step after the tree (`flow/slvt_priced.tcl`), which buys the setup that the LVT repair
+  leaves short by cell, priced by workload power at 800 ps, and returns what the slack does not need. It took 88 cells
+  for 9.9 uW; every other repair is kept from SLVT.
+- The tree stage raises late port registers and chain ends after the chains are stitched again, and fails on a port
+  skew over 5% of the period.
 
-Open: the layout of the grade and its sign-off; the RTL change of the frame sequencer; an SLVT swap that sizes each
-path to its need rather than whole cones, to leave power margin; the one hold endpoint (+7.6 ps at FF) that the swap
-creates.
+Each level's figures below are from sign-off's whole run. `ddc`, `ddc_eco` and `ddc_metal` are release 1.3's databases,
+which release 1.4 rebuilds byte for byte (run `release-1.3` and the checks in `runs/release_1_4.rst`); `ddc_fast` is
+run `fast-c`, signed off with `--record` (SIGNOFF PASS, 28 checks, every goal met) and with the project's own checks
+passing (`make fast-checks`).
+
+| target | `ddc` | `ddc_eco` | `ddc_metal` | `ddc_fast` | limit at `ddc_fast` |
+|---|---|---|---|---|---|
+| `clk` | 889 ps | 889 ps | 889 ps | 800 ps | 800 ps, 27 ps setup uncertainty |
+| setup at SS with OCV | +25.4 ps | +25.3 ps | +25.3 ps | +19.5 ps | at least +10 ps |
+| worst setup path | IFFT: `u_twiddle16.out_first` to `u_butterfly5.out_re[7]` | the same | the same | FFT: `u_butterfly2.out_im[12]` to `u_twiddle1.g_lane[1].product_real_sum[7]` | |
+| hold at FF, both modes | +11.8 ps | +12.2 ps | +12.2 ps | +12.8 ps | at least +10 ps |
+| standard-cell power on the workload at SS | 26.8 mW | 26.9 mW | 26.9 mW | 30.1 mW | at most 31.6 mW (28.4 mW at 889 ps) |
+| SLVT share of cells | 0.3% | 0.3% | 0.3% | 0.1% | at most 28% |
+| standard-cell area | 8,247.8 um2 | 8,297.7 um2 | 8,297.7 um2 | 8,340.9 um2 | at most 8,800 um2 (8,300 at 889 ps) |
+| port skew at SS | 36.0 ps | 36.2 ps | 36.2 ps | 37.5 ps | at most 40 ps (44 at 889 ps) |
+| static IR drop | 1.82% | 1.82% | 1.82% | 2.03% | at most 3% per rail |
+| clock-pin slew at TT | 44.6 ps | 46.4 ps | 46.4 ps | 48.4 ps | at most 60 ps |
+| placed cells | 55,948 | 56,388 | 56,388 | 56,805 | |
+| throughput, loop latency | 1 sample per cycle, 10 cycles | the same | the same | the same | 1 sample per cycle, at most 12 cycles |
+| outline, pins | die 164.646 x 104.490 um | unchanged | unchanged | unchanged (`[frozen]` against `ddc`) | release 1.3's |
+| scan | 12 chains, 689 and 690 flops | 691 and 692 | 691 and 692 | 691 and 692 | 12 balanced chains |
+| DRC, LVS, router violations | pass, 0 | pass, 0 | pass, 0 | pass, 0 | |
+
+The macro powers at `ddc_fast` are the specification's scaled with the clock (1.34 and 2.78 mW a macro), and power and
+IR drop are estimates, as at the other levels.
+
+![Speed grade, routed](runs/fast_layout_routed.png)
+
+*Routed speed grade `ddc_fast` (run `fast-c`, equal to the clean clone's build): the macros stay where release 1.3 has
+them, and the layers are coloured as in the picture above. The placed picture is `runs/fast_layout_placed.png`.*
 
 ## What is closed and what is open
 
-Closed, by the clean-clone run `release-1.3` of 2e9c80f and stage by stage (runs `route-13f`, `eco-13f`, `metal-13f`): the specification,
-reference model and RTL (frozen), with the rounding change and the no-estimate word as patches; the self-checking
-testbench (11 runs, 12 in the metal copy) on the RTL and the netlists, with coverage and the mutant bars; equivalence,
-crossings, timing in both modes at SS, TT and FF with the 10 ps margins, clocks, electrical rules, routing, power,
-static IR drop, DRC and LVS at all three levels; the standard-cell power goal and the new standard-cell area goal at
-all three levels; the fixed outline, the macro clocks and the spare groups (`make check` rejects a changed outline, a
-gated macro clock, a stripped group, a used spare, a spare flop outside the chains and a chain through a delay cell
-that the buffer definition leaves out); the rounding ECO; the metal-only change in metal and vias only; the hand-off
-views of all three databases, written and checked.
+Closed, by the clean-clone run `release-1.3` of 2e9c80f and stage by stage (runs `route-13f`, `eco-13f`, `metal-13f`)
+for the three released levels, and by run `fast-c` for the speed grade: the specification, reference model and RTL
+(frozen), with the rounding change, the no-estimate word and the grade's loop path as patches; the self-checking
+testbench (11 runs, 12 in the metal and grade copies) on the RTL and the netlists, at 889 ps and at 800 ps, with
+coverage and the mutant bars; equivalence, crossings, timing in both modes at SS, TT and FF with the 10 ps margins,
+clocks, electrical rules, routing, power, static IR drop, DRC and LVS at all four levels; the standard-cell power and
+area goals at all four levels; the fixed outline, the macro clocks and the spare groups (`make check` rejects a changed
+outline, a gated macro clock, a stripped group, a used spare, a spare flop outside the chains and a chain through a
+delay cell that the buffer definition leaves out); the rounding ECO; the metal-only change in metal and vias only; the
+speed grade in release 1.3's outline and pins at 800 ps, with SLVT at 0.1% of cells and 1.5 mW of power left; the
+hand-off views of all four databases, written and checked.
 
 Open or weak:
-- `signoff run --release` ran on the stage-by-stage databases, not again on the clean clone's equal ones.
+- The clean-clone run `release-1.4` of 526eb20 was still running at this commit. It had signed off `ddc` (SIGNOFF
+  PASS, databases byte-equal to release 1.3's), built the grade byte-equal to run `fast-c`, and passed
+  `signoff run --release` at `ddc` and `ddc_fast`; its `ddc_eco`, `ddc_metal` and the grade's turn in `make signoff`
+  had not finished (`runs/release_1_4.rst`).
+- The unit benches of the tracking loop and the register ring do not build on the grade's copy, whose loop patch adds
+  two ports; copies with the connections passed outside the repository.
+- The global-route repair resized 7 of the grade's 88 priced SLVT cells to LVT masters, so its SLVT count fell to 81
+  where the review asked for equal counts. No repair chose SLVT.
+- The downsizing on extracted wires is undone at the grade by the `bin_quant` reserve that only the released levels
+  need, so the grade gives up a little power there.
+- The grade's `offset` cone in the loop still has `apply` at its head; it is not the worst path.
 - The standard-cell area at the ECO levels is 8,297.7 um2 against the 8,300 um2 allowed, so a later change has little
   room in it.
 - Downsizing recovers 3.4 um2, against the 75 um2 that the plan budgeted; the fractional sizes that hold most of the
@@ -193,8 +222,9 @@ Open or weak:
 - The hold exception on `scan_en` in shift mode rests on the shift protocol in the integration notes (Test). The
   scan shift simulation asserts it on its own stimulus (`scan_en_protocol`), and a negative run shows the assertion
   failing, but no tester pattern is checked.
-- Combinational power was not split by unit; the clock insertion (about 290 ps at SS) was not shortened; the bands of
-  the floorplan are not enforced by placement regions; the restart after DRT-1231 has run only in a harness.
+- Combinational power was not split by unit; the clock insertion (about 290 ps at SS, 314 ps at the grade) was not
+  shortened; the bands of the floorplan are not enforced by placement regions; the restart after DRT-1231 has run only
+  in a harness.
 - Power and IR drop are estimates (typical-only SRAM views with the stated macro powers added).
 - This is a flat block, so there is no flat timing across a hierarchy to check.
 
@@ -218,7 +248,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 |---|---|
 | `make` | synthesis, floorplan, power grid, global placement, spare cells, scan stitching and placement repair into `build/ddc/` |
 | `make gds` | the clock tree, global and detailed routing, hold repair on the extracted wires, fill and the GDS (`build/ddc/final.gds`) |
-| `make signoff` | from a clean checkout: everything to GDS, the whole `signoff run` of `ddc`, the project's own floorplan, spare-group, target, scan shift and four-state checks and the views; then the rounding ECO and the same for `ddc_eco`; then the metal-only change and the same for `ddc_metal` |
+| `make signoff` | from a clean checkout: everything to GDS, the whole `signoff run` of `ddc`, the project's own floorplan, spare-group, target, scan shift and four-state checks and the views; then the rounding ECO and the same for `ddc_eco`; then the metal-only change and the same for `ddc_metal`; then the speed grade and the same for `ddc_fast` |
 | `make views` | the hand-off views of the routed database into `build/ddc/views/`, with their check |
 | `make targets` | SLVT share and bin_quant stage slack of the routed database |
 | `make eco` | the late rounding change: patches a copy of the tree, synthesizes it, edits the routed database and repairs hold on its extracted wires, into `build/eco/` |
@@ -230,10 +260,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 | `make power` | the flow's own power estimate of a database (`POWER_ODB`, default the clock-tree database) on the sustained workload: a gate-level run of the workload case, its SAIF and `report_power` at SS; `scripts/power_estimate.sh --period-ns 0.8 --sdc constraints/fast/func.sdc --limits signoff/ddc_fast.limits.toml` runs it at 800 ps |
 | `make ci` | the landing checks (this is the test command): bank-conflict check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement and the spare cells, `signoff run --early` on the placed database and on the synthesized netlists of `ddc_eco`, `ddc_metal` and `ddc_fast`, the function checks of `ddc_fast`, the case regeneration and the wrong-period bench run, the floorplan and target checks and their failing inputs; about 10 minutes |
 | `make check` | holds the placed database to the floorplan and scan targets |
-| `make fast-source`, `make fast-synth`, `make fast-early` | the speed grade's copy of the tree with both patches at 800 ps (its 800 ps cases regenerated and compared), its trial synthesis into `build/fast/`, and `signoff run --early` on that netlist |
+| `make fast` | the speed grade: a copy of the tree with its three patches (its 800 ps cases regenerated and compared), then synthesis to GDS into `build/fast/` with the grade's flow parameters; `make fast-synth`, `fast-place`, `fast-cts` and `fast-route` stop earlier, and `make fast-early` runs `signoff run --early` on its netlist |
+| `make fast-checks` | the project's own checks of the grade's tree and final databases, its targets, scan shift and views |
+| `make fast-equiv` | proves the grade's loop-path patch equal to the two-patch RTL, register for register (about 18 minutes) |
 | `make fast-cases` | regenerates `tests/cases/period_800ps/` from a patched copy of the working tree |
 | `make fast-count` | the read-only timing count of the delivered database at 800 ps, with its SLVT swap, into `build/fast/count/` |
 | `make record` | cells and area by class, hold cells by endpoint class and worst slack by corner and mode of a stage's database (`RECORD_ODB`, default the clock-tree database; `RECORD_SPEF` for extracted wires) |
+| `scripts/grade_record.sh` | the speed grade's stage record of a database (`RECORD_ODB`): cells and area by class and Vt, setup at SS by path class, hold at FF, port skew and workload power at 800 ps |
 | `python3 model/gen_cases.py` | regenerates the 889 ps testbench cases in `tests/cases/` from `tests/scenarios.py`; `--period-ns` gives another period's set |
 | `python3 model/quality.py` | signal-quality figures of the arithmetic |
 | `tests/unit/run_<unit>.sh` | unit testbenches, after `python3 model/dump_units.py` |
@@ -248,10 +281,10 @@ rebuild gives the same database. Make `build/` a link to a scratch folder if you
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `sim/` the macro models |
-| `tb/`, `tests/` | the top-level testbench, its scenarios and generated case sets (889 ps in `tests/cases/`, 800 ps in `tests/cases/period_800ps/`), unit benches, the four-state check |
+| `tb/`, `tests/` | the top-level testbench, its scenarios and generated case sets (889 ps in `tests/cases/`, 800 ps in `tests/cases/period_800ps/`), unit benches, the four-state check, the loop-path proof (`tests/equiv/`) |
 | `model/` | the bit-accurate reference model, case generator, bank check and quality study |
 | `constraints/` | SDC by mode (`func`, `scan_shift`), and `fast/func.sdc` for the speed grade |
-| `flow/`, `Makefile` | the flow, one script per stage |
+| `flow/`, `Makefile`, `eco/` | the flow, one script per stage; the patches and make files of the ECO, the metal-only change and the speed grade |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification plan, model |
 | `runs/` | run records, report excerpts, `signoff.csv` and the layout pictures |
