@@ -261,14 +261,16 @@ stages up to date when it reaches them. Later commits change only records and do
   are this build's.
 - The frozen design's databases from placement to ``final.odb``, with ``final.def`` and ``final.v``, equal release
   1.3's (``release-1.3``) byte for byte, and its whole sign-off gave SIGNOFF PASS (29 passed).
-- ``signoff run --release`` on the clone's databases: SIGNOFF PASS at ``ddc`` (29 passed) and at ``ddc_fast`` (30
-  passed, the lock and the record compared). This had been open since release 1.3, where it ran on the stage-by-stage
+- The rounding ECO's ``final.odb``, ``final.def`` and ``final.v`` equal release 1.3's byte for byte, and its sign-off
+  gave SIGNOFF PASS (30 passed).
+- ``signoff run --release`` on the clone's databases: SIGNOFF PASS at ``ddc`` (29 passed), at ``ddc_eco`` (30
+  passed) and at ``ddc_fast`` (30 passed, the lock and the record compared). This had been open since release 1.3, where it ran on the stage-by-stage
   databases only.
 - ``make fast-equiv`` in the clone proved 9,645 of 9,645 points in 1,072 s.
 
-At the commit of this record the clone's ``make signoff`` was still running: it had finished the frozen design with its
-checks and views and was building the rounding ECO; ``ddc_eco``, ``ddc_metal`` and the grade's turn, with their
-``--release`` runs, were still to come.
+At the commit of this record the clone's ``make signoff`` was still running: it had signed off the frozen design and
+the rounding ECO and was running the ECO's checks; ``ddc_metal`` and the grade's turn, with the metal level's
+``--release`` run, were still to come.
 
 CI
 --
