@@ -264,17 +264,18 @@ stages up to date when it reaches them. Later commits change only records and do
   1.3's (``release-1.3``) byte for byte, and its whole sign-off gave SIGNOFF PASS (29 passed).
 - The rounding ECO's ``final.odb``, ``final.def`` and ``final.v`` equal release 1.3's byte for byte, and its sign-off
   gave SIGNOFF PASS (30 passed).
-- The metal-only change's ``final.odb``, ``final.def`` and ``final.v`` equal release 1.3's byte for byte.
+- The metal-only change's ``final.odb``, ``final.def`` and ``final.v`` equal release 1.3's byte for byte, and its
+  sign-off gave SIGNOFF PASS (30 passed).
 - Each level's GDS differs from its counterpart only in the dates of its library and structure records (1,122 bytes
   at the released levels and 1,074 at the grade, all inside BGNLIB and BGNSTR records).
 - ``signoff run --release`` on the clone's databases: SIGNOFF PASS at ``ddc`` (29 passed), at ``ddc_eco`` (30
-  passed) and at ``ddc_fast`` (30 passed, the lock and the record compared). This had been open since release 1.3, where it ran on the stage-by-stage
+  passed), at ``ddc_metal`` (30 passed) and at ``ddc_fast`` (30 passed, the lock and the record compared). This had been open since release 1.3, where it ran on the stage-by-stage
   databases only.
 - ``make fast-equiv`` in the clone proved 9,645 of 9,645 points in 1,072 s.
 
-At the commit of this record the clone's ``make signoff`` was still running: it had signed off the frozen design and
-the rounding ECO and was signing off the metal-only change; the rest of ``ddc_metal``, the grade's turn and the metal
-level's ``--release`` run were still to come.
+At the commit of this record the clone's ``make signoff`` was still running: it had signed off the three released
+levels and was writing the metal-only change's views; the grade's turn (its sign-off, checks and views) was still to
+come.
 
 CI
 --

@@ -196,10 +196,10 @@ speed grade in release 1.3's outline and pins at 800 ps, with SLVT at 0.1% of ce
 hand-off views of all four databases, written and checked.
 
 Open or weak:
-- The clean-clone run `release-1.4` of 526eb20 was still running at this commit. It had signed off `ddc` and `ddc_eco`
-  (SIGNOFF PASS), rebuilt all three released databases byte-equal to release 1.3's and the grade byte-equal to run
-  `fast-c` (each GDS differs only in its record dates), and passed `signoff run --release` at `ddc`, `ddc_eco` and
-  `ddc_fast`; its `ddc_metal` sign-off and the grade's turn in `make signoff` had not finished
+- The clean-clone run `release-1.4` of 526eb20 was still running at this commit. It had signed off `ddc`, `ddc_eco`
+  and `ddc_metal` (SIGNOFF PASS), rebuilt all three released databases byte-equal to release 1.3's and the grade
+  byte-equal to run `fast-c` (each GDS differs only in its record dates), and passed `signoff run --release` at all
+  four levels; the grade's turn in `make signoff` (its sign-off, checks and views) had not finished
   (`runs/release_1_4.rst`).
 - The unit benches of the tracking loop and the register ring do not build on the grade's copy, whose loop patch adds
   two ports; copies with the connections passed outside the repository.
