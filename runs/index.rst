@@ -503,6 +503,26 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0
      - 56,805 / 8,340.9, 30.13 mW, 0.1% SLVT; SIGNOFF PASS
      - release 1.4
+   * - ``rebuild-14``
+     - 9
+     - ``ddc`` rebuilt with the release 1.4 scripts
+     - +25.4
+     - 0
+     - +11.7 at FF
+     - 0
+     - 0
+     - every database equal to ``release-1.3``'s
+     - release 1.4
+   * - ``release-1.4``
+     - 9
+     - one ``make signoff`` from a clean clone of 526eb20, all four levels, and ``--release`` at each
+     - +25.4, +25.3, +25.3, +19.5
+     - 0
+     - +11.8, +12.2, +12.2, +12.8 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS at all four levels; databases equal to ``release-1.3``'s and ``fast-c``'s
+     - release 1.4
 
 Records:
 

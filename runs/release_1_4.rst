@@ -273,15 +273,17 @@ stages up to date when it reaches them. Later commits change only records and do
   databases only.
 - ``make fast-equiv`` in the clone proved 9,645 of 9,645 points in 1,072 s.
 
-At the commit of this record the clone's ``make signoff`` was still running: it had signed off the three released
-levels and was writing the metal-only change's views; the grade's turn (its sign-off, checks and views) was still to
-come.
+``make signoff`` ended with status 0 after 187 minutes (11,227 s), with SIGNOFF PASS at ``ddc`` (29 passed),
+``ddc_eco``, ``ddc_metal`` and ``ddc_fast`` (30 passed each, the lock compared at every level and the record at the
+grade), and the project's own checks passing on all four databases: the floorplan, spare and chain checks, the
+targets, the spare-group and delay-cell negative runs, the scan shift simulations with the protocol's negative run, the
+four-state checks of the three released levels, and VIEWS PASS four times.
 
 CI
 --
 
 CI (``make ci`` through ``.ci/run``) from a clean clone of 526eb20 with an empty HOME passed 16 of 16 checks in 583 s,
-with two flow builds running beside it. It synthesizes the grade with its parameters and runs ``signoff run --early``
+with two flow builds running beside it, and from a clean clone of 7d0617c in 635 s. It synthesizes the grade with its parameters and runs ``signoff run --early``
 on that netlist, and the function checks of ``ddc_fast``. It does not run the loop-path proof (about 18 minutes) or the
 stage record's negative test, which needs a finished record of a database.
 

@@ -150,6 +150,13 @@ rounding change, the no-estimate word and the grade's loop path (`runs/release_1
 - The tree stage raises late port registers and chain ends after the chains are stitched again, and fails on a port
   skew over 5% of the period.
 
+One `make signoff` from a clean clone of 526eb20 beside the locked limits (run `release-1.4`, with `make fast` started
+beside it in the same clone) gave SIGNOFF PASS at all four levels in 187 minutes, with the project's own checks and
+views passing on all four databases. Its three released databases equal release 1.3's byte for byte, its grade equals
+run `fast-c`'s, and every GDS differs from its counterpart only in its record dates. `signoff run --release` then gave
+SIGNOFF PASS at all four levels on the clone's databases. CI from a clean clone of 7d0617c passed 16 of 16 checks in
+635 s. Commits after 526eb20 change only records and documents.
+
 Each level's figures below are from sign-off's whole run. `ddc`, `ddc_eco` and `ddc_metal` are release 1.3's databases
 (run `release-1.3`), which the clean clone of release 1.4 rebuilds byte for byte (run `release-1.4`); `ddc_fast` is run
 `fast-c`, signed off with `--record` (SIGNOFF PASS, 28 checks, every goal met) and with the project's own checks
@@ -183,8 +190,8 @@ them, and the layers are coloured as in the picture above. The placed picture is
 
 ## What is closed and what is open
 
-Closed, by the clean-clone run `release-1.3` of 2e9c80f and stage by stage (runs `route-13f`, `eco-13f`, `metal-13f`)
-for the three released levels, and by run `fast-c` for the speed grade: the specification, reference model and RTL
+Closed, by the clean-clone run `release-1.4` of 526eb20 at all four levels, with `signoff run --release` on its
+databases, and by the runs it reproduces byte for byte (`route-13f`, `eco-13f`, `metal-13f`, `fast-c`): the specification, reference model and RTL
 (frozen), with the rounding change, the no-estimate word and the grade's loop path as patches; the self-checking
 testbench (11 runs, 12 in the metal and grade copies) on the RTL and the netlists, at 889 ps and at 800 ps, with
 coverage and the mutant bars; equivalence, crossings, timing in both modes at SS, TT and FF with the 10 ps margins,
@@ -196,11 +203,6 @@ speed grade in release 1.3's outline and pins at 800 ps, with SLVT at 0.1% of ce
 hand-off views of all four databases, written and checked.
 
 Open or weak:
-- The clean-clone run `release-1.4` of 526eb20 was still running at this commit. It had signed off `ddc`, `ddc_eco`
-  and `ddc_metal` (SIGNOFF PASS), rebuilt all three released databases byte-equal to release 1.3's and the grade
-  byte-equal to run `fast-c` (each GDS differs only in its record dates), and passed `signoff run --release` at all
-  four levels; the grade's turn in `make signoff` (its sign-off, checks and views) had not finished
-  (`runs/release_1_4.rst`).
 - The unit benches of the tracking loop and the register ring do not build on the grade's copy, whose loop patch adds
   two ports; copies with the connections passed outside the repository.
 - The global-route repair resized 7 of the grade's 88 priced SLVT cells to LVT masters, so its SLVT count fell to 81
@@ -275,7 +277,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 A stage reruns when the content of its inputs changes. The recorded runs used the pinned thread counts: `THREADS=4` (the
 default) to placement and for the ECO, and 6 from the clock tree to the GDS, fixed in the Makefile. At those counts a
 rebuild gives the same database. Make `build/` a link to a scratch folder if you want the results outside the checkout.
-`make signoff` took 131 minutes for three levels in run `release-1.2b`.
+`make signoff` took 187 minutes for four levels in run `release-1.4`, with `make fast` running beside it.
 
 ## Layout of the repository
 
