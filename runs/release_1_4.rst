@@ -95,7 +95,7 @@ and simulates the workload at 800 ps on the database's own netlist for power. Th
      - 53,726 / 99 / 0
      - 44,586 / 11,841 / 88
      - 44,821 / 11,841 / 81
-     - see below
+     - 44,883 / 11,841 / 81 (final database)
    * - setup at SS (worst class)
      - +1.4 ps (IFFT)
      - +19.2 ps
