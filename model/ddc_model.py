@@ -240,7 +240,12 @@ class ClkDomain:
             bits = self.sticky.capture(edge)
             bits["load_lost"] = 0
             self.status_hold = {"bits": bits, "readback": readback(integrator_before)}
-            self.holding = settings_from_registers(ring["shadow"])
+            holding = settings_from_registers(ring["shadow"])
+            # A second capture before the boundary keeps the first one's initial load, unless it brings its own
+            if self.pending and not apply and self.holding["load_init"] and not holding["load_init"]:
+                holding["load_init"] = 1
+                holding["init"] = self.holding["init"]
+            self.holding = holding
             self.pending = 1
             self.ack ^= 1
             self.log.append((k, "capture {}".format(self.holding)))

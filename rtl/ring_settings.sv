@@ -34,6 +34,7 @@ module ring_settings (
   logic        window;
   logic        capture;
   logic        pending;
+  logic        keep_init;
   logic [3:0]  hold_control;
   logic [6:0]  hold_ifbin;
   logic [15:0] hold_init;
@@ -69,13 +70,23 @@ module ring_settings (
     end
   end
 
+  // Keep a pending initial load
+  // Loads at the minimum spacing can capture twice before one frame boundary. The later load's settings win, but an
+  // initial load of the earlier one still acts at that boundary unless the later load brings its own.
+  assign keep_init = pending && !frame_end && hold_control[2] && !shadow_control[2];
+
   // Capture the shadow registers
   always_ff @(posedge clk) begin
     if (capture) begin
-      hold_control <= shadow_control;
+      hold_control <= {shadow_control[3], shadow_control[2] || keep_init, shadow_control[1:0]};
       hold_ifbin <= shadow_ifbin;
-      hold_init <= shadow_init;
       hold_gains <= shadow_gains;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture && !keep_init) begin
+      hold_init <= shadow_init;
     end
   end
 

@@ -99,7 +99,11 @@ class ClkSide:
         # capture into holding and status registers
         if capture:
             shadow = ring['shadow']
-            self.hold = (shadow[0] & 15, shadow[1] & 127, shadow[2] | (shadow[3] << 8), shadow[4])
+            control, _, init, _ = self.hold
+            keep = self.pending and not before['frame_end'] and (control >> 2) & 1 and not (shadow[0] >> 2) & 1
+            if not keep:
+                init = shadow[2] | (shadow[3] << 8)
+            self.hold = ((shadow[0] & 15) | (4 if keep else 0), shadow[1] & 127, init, shadow[4])
             self.status_flags = self.sticky
             self.status_frequency = line['freq']
 
