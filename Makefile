@@ -223,6 +223,7 @@ signoff: gds
 	$(MAKE) targets CHECK_ODB_TARGETS=$(dir $(BUILD))metal/final.odb
 	$(MAKE) scan-sim SCAN_ODB=$(dir $(BUILD))metal/final.odb
 	$(MAKE) metal-xcheck
+	bash tests/bench/run_load_pair.sh --root $(METAL_SOURCE) --negative --out $(dir $(BUILD))metal/load_pair
 	$(MAKE) views VIEWS_ODB=$(dir $(BUILD))metal/final.odb VIEWS_DIR=$(dir $(BUILD))metal/views
 	$(MAKE) fast
 	$(SIGNOFF) run signoff/ddc_fast.toml --out build/signoff_fast

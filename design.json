@@ -80,7 +80,8 @@
       "+case=reset_ring",
       "+case=reset_both",
       "+case=integrator",
-      "+case=nco_range"
+      "+case=nco_range",
+      "+case=load_pair"
     ]
   },
   "spec": "doc/specification.rst",

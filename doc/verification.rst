@@ -22,10 +22,10 @@ line.
      - function
    * - 889 ps
      - ``tests/cases/``
-     - the design in this tree, eleven runs
+     - the design in this tree, twelve runs
    * - 800 ps
      - ``tests/cases/period_800ps/``
-     - the design with the rounding change and the no-estimate word, as signed off at ``ddc_metal``, twelve runs
+     - the design with the rounding change and the no-estimate word, as signed off at ``ddc_metal``, thirteen runs
 
 ``+period_ns`` sets the ``clk`` period, rounded to whole picoseconds, and with it the case set: ``tests/cases/`` at
 889 ps and ``tests/cases/period_<P>ps/`` at any other period of P ps. ``+cases=<folder>`` names another set. The bench
@@ -114,7 +114,7 @@ copy of the tree with both ECO patches applied in order:
    patch -p1 < "$root/eco/no_estimate_word.patch"
    python3 model/gen_cases.py --period-ns 0.8 --output "$root/tests/cases/period_800ps"
 
-The bench of such a copy, built on the copy's RTL, passes all twelve runs of the set with ``+period_ns=0.8``, with a loop
+The bench of such a copy, built on the copy's RTL, passes all thirteen runs of the set with ``+period_ns=0.8``, with a loop
 latency of 10 cycles and one output sample per cycle, as at 889 ps.
 
 Runs
@@ -197,6 +197,25 @@ values in the cycles without ``cr_err_valid``, and ``ring_din`` carries random b
      - initial frequencies of +20 and -20 bins with proportional shift 0 under full-scale error words, +20 bins loaded
        with IF bin 100 (clamped to -3 bins) and IF bin 30, and ``init`` at 0x7FFF and 0x8000
      - NCO frequency range, ``load_init`` clamped with the new IF bin, the largest proportional term
+   * - ``+case=load_pair``
+     - 20 pairs of loads seven ring cycles apart, the first captured 1 to 9 clk edges after the edge at which settings
+       apply, with ``load_init`` in the first, the second, both or neither, the second repeating or changing the initial
+       frequency; the loop on from both and one error word after the first boundary; a third load reads the
+       frequency back. The generator stops when the model's readback is not the frequency that the pair must leave
+     - two captures before one frame boundary and a capture on the apply edge (interface, Where requests meet), at every
+       frame position at 889 ps and at 800 ps
+
+Two-load run in the patched copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes at most twelve bench runs for a level. The copies of ``ddc_metal`` and ``ddc_fast`` hold the eleven
+locked runs and ``no_estimate``, so their design files leave ``load_pair`` out, and ``tests/bench/run_load_pair.sh``
+plays it on the copy's RTL with the same bench: at 889 ps on the metal copy (``make signoff``, CI) and at 800 ps on the
+grade's copy (``make fast-checks``, CI). With ``--negative`` it plays the case again with ``keep_init`` tied to 0 in the
+copy's ``ring_settings``, which is the behaviour before the pending initial load was kept, and fails unless that run
+fails. On patched copies exported from the working tree that run gave 9,124 of 9,398 clk lines wrong at 889 ps and
+9,829 of 10,444 at 800 ps. Five hand-made faults of ``keep_init`` and of the initial-frequency hold (each term of the
+condition left out, and the frequency written at every capture) each failed the run at both periods.
 
 No-estimate word
 ~~~~~~~~~~~~~~~~

@@ -125,7 +125,7 @@ fast-early: fast-synth
 fast-count:
 	COUNT_OUT=$(FAST_DIR)/count THREADS=$(THREADS) bash scripts/fast_count.sh
 
-# The project's own checks of the grade's databases, and its hand-off views
+# The project's own checks of the grade's databases, its hand-off views and its two-load bench run
 # The outline is the frozen design's, so the starting utilization is that of the frozen floorplan.
 .PHONY: fast-checks
 fast-checks: fast-source
@@ -134,6 +134,7 @@ fast-checks: fast-source
 	$(FAST_FLOW) targets
 	$(FAST_FLOW) scan-sim SCAN_ODB=$(FAST_DIR)/final.odb
 	$(FAST_FLOW) views
+	bash tests/bench/run_load_pair.sh --root $(FAST_SOURCE) --period-ns $(FAST_PERIOD_NS) --negative --out $(FAST_DIR)/load_pair
 
 # Prove the loop-path patch equal to the copy with the other two patches, register for register
 # The proof takes about 18 minutes on one thread, so CI leaves it out.

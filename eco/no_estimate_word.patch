@@ -119,7 +119,7 @@
          self.active = next_active
 --- a/tests/scenarios.py
 +++ b/tests/scenarios.py
-@@ -708,7 +708,7 @@
+@@ -778,7 +778,7 @@
      j = clear_of_coincidence(j, 12)
      j = case.configure(j, load_init=1, init=bins_to_init(20), pshift=0, ishift=15)
      first = clk_after_ring(j)
@@ -128,7 +128,7 @@
      for i, k in enumerate(range(cycle0 + 100, 1500, 48)):
          case.error_word(k, extremes[i % len(extremes)])
      for k in range(cycle0 + 120, 1500, 48):
-@@ -750,6 +750,93 @@
+@@ -820,6 +820,93 @@
      return case
  
  
@@ -222,12 +222,12 @@
  # Period-8 patterns for W = 9, so that the window of centre 64 holds bins 32 and 64 and exact zeros
  # bins 64 and 32 are 123 and 148, and only their sum in the first IFFT butterfly passes 255
  FIRST_BUTTERFLY_PATTERN = [127, 60, -60, -60, 0, -60, -60, 60]
-@@ -885,7 +972,7 @@
+@@ -955,7 +1042,7 @@
  def scenarios(width=FFT_WIDTH, clk_period=NOMINAL_CLK_PS):
      set_clk_period(clk_period)
      cases = [workload(), latency(), ramp(), clamp(), fullscale(width), ring(), reset_clk(), reset_ring(), reset_both(),
--             integrator(), nco_range()]
-+             integrator(), nco_range(), no_estimate()]
+-             integrator(), nco_range(), load_pair()]
++             integrator(), nco_range(), load_pair(), no_estimate()]
      return [case.as_dict() for case in cases]
  
  
@@ -245,12 +245,11 @@
      return mismatches
 --- a/design.json
 +++ b/design.json
-@@ -80,7 +80,8 @@
-       "+case=reset_ring",
+@@ -81,7 +81,7 @@
        "+case=reset_both",
        "+case=integrator",
--      "+case=nco_range"
-+      "+case=nco_range",
+       "+case=nco_range",
+-      "+case=load_pair"
 +      "+case=no_estimate"
      ]
    },

@@ -95,6 +95,16 @@ def write_case(scenario, folder, width, clk_period):
     expected = clk_words(result["clk"])
     ring = result["ring"]
 
+    # Check the ring bytes that the scenario states
+    checks = scenario.get("ring_checks", [])
+    for line, byte in checks:
+        care, value = (int(field) for field in ring[line])
+        if not care or value != byte:
+            raise ValueError("{}: ring_dout at ring line {} is {}, the scenario expects {:02x}".format(
+                scenario["name"], line, "{:02x}".format(value) if care else "unknown", byte))
+    if checks:
+        print("    {} ring bytes as the scenario expects".format(len(checks)))
+
     os.makedirs(folder, exist_ok=True)
     stim_clk = ((stimulus["rst_n"].astype(np.int64) & 1) << 49) | ((stimulus["cr_err_valid"].astype(np.int64) & 1) << 48) \
         | ((stimulus["cr_err"].astype(np.int64) & 0xFFFF) << 32) | (stimulus["adc_data"].astype(np.int64) & 0xFFFFFFFF)

@@ -126,7 +126,9 @@ background_on "$level_cpus" "$scratch/early_levels.log" bash -c '
     signoff run signoff/ddc_metal.toml --early build/metal/synth.v --out build/signoff_early_metal &&
     make fast-synth &&
     signoff run signoff/ddc_fast.toml --early build/fast/synth.v --out build/signoff_early_fast &&
-    signoff run signoff/ddc_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_fast'
+    signoff run signoff/ddc_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_fast &&
+    bash tests/bench/run_load_pair.sh --root build/metal/src --out build/bench/load_pair_metal &&
+    bash tests/bench/run_load_pair.sh --root build/fast/src --period-ns 0.8 --negative --out build/bench/load_pair_fast'
 
 # Flow through the spare cells, with its own checks
 step "flow to spare cells" make spares THREADS="$threads"
@@ -137,8 +139,8 @@ collect "signoff lock,design,bench,coverage,mutants" "${background_pids[0]}" "$s
 # No control output unknown after reset, in four-state simulation
 collect "four-state check" "${background_pids[1]}" "$scratch/four_state.log"
 
-# Constraints of the ECO levels and the speed grade, and the grade's function checks
-collect "signoff early, ddc_eco, ddc_metal and ddc_fast; ddc_fast lock,design,bench,coverage,mutants" \
+# Constraints of the ECO levels and the speed grade, the grade's function checks, and the two-load run of both copies
+collect "signoff early, ddc_eco, ddc_metal and ddc_fast; ddc_fast lock,design,bench,coverage,mutants; load_pair on both copies" \
   "${background_pids[2]}" "$scratch/early_levels.log"
 background_pids=()
 

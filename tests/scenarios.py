@@ -12,6 +12,7 @@ scenarios() returns one dict per run with these keys:
     ring_rst_n, ring_load, ring_shift, ring_din             ring line arrays
     measured        clk lines whose error word is measured for the loop latency
     throughput      True for the run that measures output samples per cycle
+    ring_checks     (ring line, byte) pairs that the model's ring_dout must hold, checked as the case is written
 
 Clk line k is sampled at the clk edge at 1000 + P k ps, with P the clk period given to scenarios() (889 ps unless
 stated), and ring line j at the ring_clk edge at 2700 + 5000 j ps.
@@ -200,6 +201,7 @@ class Case:
                              lambda count: extra.integers(0, 256, count)).astype(np.uint8)
         self.measured = []
         self.throughput = False
+        self.ring_checks = []
         self.events = []
 
     # resets
@@ -277,6 +279,7 @@ class Case:
             "ring_din": self.ring_din,
             "measured": sorted(self.measured),
             "throughput": self.throughput,
+            "ring_checks": list(self.ring_checks),
         }
 
 
@@ -699,6 +702,97 @@ def integrator():
     return case
 
 
+# Load pairs at the minimum spacing as (frame position of the first capture, initial frequency of the first load in
+# bins or None, initial frequency of the second load or None). A load sets load_init only when it has a frequency.
+# Position 9 puts the second capture on or just after the next boundary edge at 889 ps.
+LOAD_PAIR_TRIALS = [(1, 5.2, None), (2, -2.7, None), (3, 3.45, None), (4, -6.1, None),
+                    (5, 1.3, None), (6, 7.8, None), (7, -4.35, None), (8, 2.05, None),
+                    (1, 4.6, -1.9), (2, -3.3, 6.25), (3, 2.9, -5.55), (4, -0.8, 3.7),
+                    (5, 6.7, -2.35), (6, -5.1, 1.15), (7, 3.3, -7.4), (8, -1.6, 4.85),
+                    (3, None, None), (6, None, None), (9, 0.7, None), (9, -0.6, 2.4)]
+LOAD_SPACING = 7
+LOAD_PAIR_UNUSED_INIT = -3.0
+LOAD_PAIR_WORD = 7 * 4096
+
+
+def load_pair():
+    case = Case("load_pair", 9400, 113, "two loads seven ring cycles apart, the first captured 1 to 9 clk edges after the "
+                "edge at which settings apply, with and without load_init in each, one error word, readback")
+    cycle0, j = case.start()
+    n = case.n_clk
+    samples = 60.0 * np.real(carrier(np.full(4 * n, 64.2)))
+    case.signal(0, n, samples)
+
+    # The frame position is the frame counter after the capture edge, so it counts clk edges from the boundary edge at
+    # which pending settings apply (position 0). The second capture of a pair comes 39 or 40 edges after the first at
+    # 889 ps, before the same boundary up to position 7 or 8, and 43 or 44 edges after it at 800 ps, up to position 3
+    # or 4.
+    def capture_edge(load_line):
+        return clk_after_ring(load_line) + 2 - cycle0
+
+    def first_line(position):
+        line = j + 8
+        while capture_edge(line) % arith.FRAME != position or near_coincidence(line - 8, 8 + LOAD_SPACING + 3):
+            line += 1
+        return line
+
+    readback = 0
+    pending = list(LOAD_PAIR_TRIALS)
+    while pending:
+        # Take the trial whose position comes first. The ring and clk phases repeat slowly at 800 ps, so a fixed order
+        # would leave long gaps.
+        lines = [first_line(trial[0]) for trial in pending]
+        line = min(lines)
+        position, first_bins, second_bins = pending.pop(lines.index(line))
+        first = bins_to_init(LOAD_PAIR_UNUSED_INIT if first_bins is None else first_bins)
+        # Without load_init the second load repeats the first one's frequency at even positions and carries another at
+        # odd ones, which must not reach the integrator.
+        if second_bins is not None:
+            second = bins_to_init(second_bins)
+        elif position % 2 == 0:
+            second = first
+        else:
+            second = bins_to_init(LOAD_PAIR_UNUSED_INIT)
+
+        # place the first load at the position
+        case.shift(line - 8, config_bytes(load_init=int(first_bins is not None), init=first))
+        case.load(line)
+
+        # Shift R5 to R0 of the second load while the first one's status waits. The second load comes on the edge at
+        # which that status returns, which is the earliest edge at which it is taken.
+        second_line = case.shift(line + 1, config_bytes(load_init=int(second_bins is not None), init=second)[2:])
+        case.load(second_line)
+        first_edge = capture_edge(line)
+        second_edge = capture_edge(second_line)
+        boundary = (first_edge // arith.FRAME + 1) * arith.FRAME
+        merged = second_edge < boundary
+
+        # Send one error word after the first boundary, with the loop on from both loads. When the second load applies
+        # a boundary later, a wrongly kept initial load would undo the word's step there.
+        case.error_word(cycle0 + boundary + 10, LOAD_PAIR_WORD)
+        step = LOAD_PAIR_WORD >> 12
+        if second_bins is not None:
+            readback = second + step if merged else second
+        elif first_bins is not None:
+            readback = first + step
+        else:
+            readback += step
+        print(f"    load_pair: position {position}, loads at ring lines {line} and {second_line}, captures at edges "
+              f"{first_edge} and {second_edge}, {'one boundary' if merged else 'two boundaries'}, "
+              f"readback {readback} expected")
+
+        # Load with the loop off and shift its status out. R7 and R6 must hold the readback and R5 must be clear, which
+        # also shows that the second load was taken.
+        j = clear_of_coincidence(ring_after_clk(clk_after_ring(second_line) + 200), 12)
+        j = case.configure(j, loop=0, init=second) - 1 + LOAD_SPACING
+        case.ring_checks += [(j, (readback >> 8) & 0xFF), (j + 1, readback & 0xFF), (j + 2, 0)]
+        j = case.shift(j, case.rng.integers(0, 256, 3)) + 2
+
+    if clk_after_ring(j) > n - 100:
+        raise ValueError("load_pair: sequence longer than the case")
+    return case
+
+
 def nco_range():
     case = Case("nco_range", 5400, 111, "initial frequency of 20 bins, proportional shift 0 with full-scale words, init at the limits")
     cycle0, j = case.start()
@@ -885,7 +979,7 @@ def status_stretch(case, start, j, width, plan=None):
 def scenarios(width=FFT_WIDTH, clk_period=NOMINAL_CLK_PS):
     set_clk_period(clk_period)
     cases = [workload(), latency(), ramp(), clamp(), fullscale(width), ring(), reset_clk(), reset_ring(), reset_both(),
-             integrator(), nco_range()]
+             integrator(), nco_range(), load_pair()]
     return [case.as_dict() for case in cases]
 
 
