@@ -19,9 +19,9 @@ finding; a run that does not exist yet is marked as planned.
      - high
      - A per-block phase correction computed as 3cb jumps by 90 to 270 degrees when the window centre steps.
      - Quarter-turn register q advanced by the previous block's centre; the block is rotated by i^q.
-     - bench run ``ramp``; model phase-continuity figure (``model/quality.py``): 0.13 degree for a carrier on a bin. A
-       carrier between bins jumps up to 1.55 degrees at a step, no more than at an ordinary block edge of the block
-       method, so the 1-degree bound holds only for a carrier on a bin
+     - bench run ``ramp``; model phase-continuity figure at W = 9 (reference model, Quality figures): 0.28 degree for a
+       carrier on a bin. A carrier between bins jumps up to 4.34 degrees at a step, against up to 4.44 degrees at other
+       block starts of the block method, so the 1-degree bound holds only for a carrier on a bin
    * - DR-02
      - high
      - IFFT lanes taking window bins n and n+32 put the carrier on index 32, so every output sample alternates in sign.

@@ -286,16 +286,19 @@ power and the drop are estimates. The static drop is 2.01% on VDD and 1.90% on V
 Resets
 ------
 
-Both resets are asynchronous, active low, and synchronized inside the block. Hold each low for at least 20 ns with both
-clocks running. Either may be pulsed alone: a reset of the clk domain returns the datapath to its defaults without losing
-the ring's contents, and a reset of the ring leaves the clk domain's settings and traffic running.
+Both resets are asynchronous, active low, and synchronized inside the block. Hold ``ring_rst_n`` low for at least 20 ns,
+and ``rst_n`` for at least 20 ns and at least four ``ring_clk`` cycles, with both clocks running. Either may be pulsed
+alone: a reset of the clk domain returns the datapath to its defaults without losing the ring's contents, and a reset of
+the ring leaves the clk domain's settings and traffic running.
 
 Register ring
 -------------
 
-The ring's ``ring_din`` and ``ring_dout`` chain from block to block. With two blocks in a chain, shift 18 bytes to
-configure both, the far block's R7 first, and pulse ``ring_load`` once. Wait seven ring cycles after the load before you
-shift the status out, and space loads at least seven ring cycles apart.
+The ring's ``ring_din`` and ``ring_dout`` chain from block to block, and each ring is nine stages (R0 to R7 and
+``ring_dout``). With two blocks in a chain, the near block driven by your host and the far block by the near block's
+``ring_dout``, shift 17 bytes to configure both: the far block's R7 to R0, one byte that stays in the near block's
+``ring_dout``, then the near block's R7 to R0. Then pulse ``ring_load`` once. Wait seven ring cycles after the load
+before you shift the status out, and space loads at least seven ring cycles apart.
 
 Test
 ----

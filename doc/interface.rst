@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      - async
-     - clk-domain reset, active low, at least 20 ns
+     - clk-domain reset, active low
    * - ``adc_data``
      - in
      - 32
@@ -64,7 +64,7 @@ Ports
      - in
      - 1
      - async
-     - ring-domain reset, active low, at least 20 ns
+     - ring-domain reset, active low
    * - ``ring_din``
      - in
      - 8
@@ -189,6 +189,10 @@ byte shifted in therefore leaves on ``ring_dout`` after nine shift edges, so tha
      - 3
      - ``out_saturated`` (sticky)
      - status
+   * - R5
+     - 7:4
+     - 0 after a status return
+     - status
    * - R6, R7
      - 7:0
      - frequency readback low and high byte, ``sat16(I >>> 19)``, LSB 2\ :sup:`-8` bin
@@ -206,7 +210,9 @@ On that edge R0 to R4, as they were before the edge, are copied into the shadow 
 1. The request crosses to the clk domain through a two-flop synchronizer. On the clk edge after the synchronizer's output
    changes (the capture edge), the clk domain copies the shadow registers into its holding registers, copies its sticky
    status bits and the frequency readback into the status holding registers, clears the sticky bits (an event in the
-   capture cycle itself is kept for the next load), and toggles the acknowledge.
+   capture cycle itself is kept for the next load), and toggles the acknowledge. The readback is the one from before the
+   capture edge, so an error word that reaches the integrator (E2 in the specification, Tracking loop) on that edge is
+   not in it.
 2. The holding registers become the active settings at the first frame boundary after the capture edge, that is the first
    edge after it at which the frame counter returns to 0. A capture on a frame boundary edge waits for the next one.
 3. The acknowledge crosses back through a two-flop synchronizer. From the ring edge after the synchronizer's output changes,
@@ -218,7 +224,7 @@ shift in between; shifting only delays it. Wait for seven ring cycles after ``ri
 space loads at least seven ring cycles apart.
 
 A ``ring_load`` is not taken, and sets ``load_lost``, while a transfer is outstanding, while the ring side sees the clk domain
-in reset, and during the ring side's own reset and the three ring cycles after any of these end.
+in reset, and in the three ring cycles after either reset ends. During the ring side's own reset it is ignored.
 
 Where requests meet
 -------------------
@@ -237,6 +243,12 @@ Where requests meet
        otherwise the word is integrated and clamped with the new IF bin
    * - ``ring_load`` in mid-block
      - the settings apply at the next frame boundary after the capture edge
+   * - two loads captured before one frame boundary (possible with loads seven ring cycles apart)
+     - both are taken and acknowledged, and both act at that boundary with the later load's settings. A ``load_init`` of
+       the earlier load still loads the earlier load's initial frequency there, unless the later load sets ``load_init``
+       itself and so loads its own
+   * - a capture on the edge at which an earlier pending load applies
+     - the earlier load applies with its own settings, and the later one waits for the next boundary
    * - ``ring_load`` and ``ring_shift`` on one edge
      - the load takes R0 to R4 from before the shift
    * - a second ``ring_load`` before the status has returned
@@ -261,7 +273,14 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is synchronized by two flops in its own domain. While
-``rst_n`` is low, and until cycle 0, ``adc_data`` and ``cr_err`` are ignored and the outputs are idle. While ``ring_rst_n`` is
-low, ``ring_shift`` and ``ring_load`` are ignored and ``ring_dout`` is 0. Hold each reset low for at least 20 ns, with both
-clocks running.
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes two synchronizer flops in its own domain and then
+resets the logic synchronously. If a reset pin falls between edges k-1 and k of its clock, edges k and k+1 still run
+normally (inputs are taken, and the outputs and ``ring_dout`` keep running), and the reset acts from edge k+2. With a
+ring reset, a ``ring_load`` on ring edge k or k+1 may or may not apply.
+
+From the edge at which the clk reset acts until cycle 0, ``adc_data`` and ``cr_err`` are ignored and the outputs are idle.
+While the ring reset acts, ``ring_shift`` and ``ring_load`` are ignored and ``ring_dout`` is 0.
+
+Hold ``ring_rst_n`` low for at least 20 ns. Hold ``rst_n`` low for at least 20 ns and at least four ``ring_clk`` cycles,
+because the ring side sees the clk reset only through its own two-flop synchronizer and must see it to abandon an
+outstanding transfer. Both clocks must run during either reset.

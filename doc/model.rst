@@ -215,12 +215,13 @@ Dropping samples 0 to 7 and 56 to 63 removes the wrap-around of the block ends. 
 leakage error of a carrier between bins, at most 12 LSB rms (30.6 dB below the carrier) at the first and last kept
 positions and about 5 LSB in mid-block.
 
-Phase continuity across a bin step: the loop frequency is ramped by 1/8 bin per error word from 0 to +1.5, down to -1.5
-and back, so that the bin offset steps up and down, with four start delays that put the steps at every block number
-modulo 4 (16 steps per tone). The phase jump is the change of output phase from one sample to the next minus the tone's
-own advance at the loop frequency of that sample.
+Phase continuity across a bin step, at the delivered width W = 9: the loop frequency is ramped by 1/8 bin per error
+word from 0 to +1.5, down to -1.5 and back, so that the bin offset steps up and down, with four start delays that put
+the steps at every block number modulo 4 (16 steps per tone). The tone has amplitude 100 and one fixed phase. The phase
+jump is the change of output phase from one sample to the next minus the tone's own advance at the loop frequency of
+that sample. ``quality.py`` runs this part at W = 9, or at the width given with ``--phase-width``.
 
-.. list-table:: Largest phase jump in degrees
+.. list-table:: Largest phase jump in degrees at W = 9
    :header-rows: 1
 
    * - tone
@@ -228,20 +229,21 @@ own advance at the loop frequency of that sample.
      - at other block starts
      - anywhere
    * - 64.00 bins (on a bin)
-     - 0.13
-     - 0.18
-     - 0.57
+     - 0.28
+     - 0.30
+     - 0.46
    * - 64.25 bins
-     - 1.51
-     - 1.65
-     - 3.50
+     - 1.64
+     - 2.83
+     - 5.92
    * - 64.40 bins
-     - 1.55
-     - 1.75
-     - 4.52
+     - 4.34
+     - 4.44
+     - 5.44
 
-With the carrier on a bin the step is continuous to 0.13 degree, under the limit of 1 degree. Without the phase step the
-same runs jump by 39.4 degrees (7/64 cycle), which ``quality.py --break-step`` shows. A carrier between bins jumps by up
-to 1.5 degrees at a bin step, but by as much at block starts without a step and by more inside the blocks, from the same
-block-end leakage as above. ``quality.py`` fails when the on-bin jump reaches 1 degree, when a step is larger than 0.5
-degree above the other block starts, or when a direction misses a block number modulo 4.
+With the carrier on a bin the step is continuous to 0.28 degree, under the limit of 1 degree. Without the phase step a
+step jumps by about 39.4 degrees (7/64 cycle), which ``quality.py --break-step`` shows. A carrier between bins jumps by up
+to 4.34 degrees at a bin step, against up to 4.44 degrees at block starts without a step and up to 5.92 degrees inside
+the blocks, from the same block-end leakage as above. At W = 12 a step on the 64.40-bin tone jumps 1.52 degrees against
+0.95 at other block starts, which the check below rejects. ``quality.py`` fails when the on-bin jump reaches 1 degree,
+when a step is larger than 0.5 degree above the other block starts, or when a direction misses a block number modulo 4.

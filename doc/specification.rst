@@ -256,8 +256,9 @@ sets the status bit ``out_saturated``. After the graph ``a[p]`` holds ``y[bitrev
 The RTL runs the graph on two lanes. Its delay commutators delay words by 16, 8, 4, 2 and 1 cycles, and the lines of 16
 words are circular buffers with an output register, built as in the FFT.
 
-For W = 10 the output buffer stores ``y`` as it is. For W > 10 it stores ``symsat_10((y + 2^(W-11)) >>> (W-10))``, for W = 9
-it stores ``y << 1``.
+For W = 10 the output buffer stores ``y`` as it is, and for W = 9 it stores ``y << 1``. For W > 10 it stores
+``symsat_10((y + 2^(W-11)) >>> (W-10))``, and a saturation there sets ``out_saturated`` for any of the 64 samples, the
+dropped samples 0 to 7 and 56 to 63 included.
 
 Output buffer
 ~~~~~~~~~~~~~
@@ -338,7 +339,7 @@ An error word sampled at E0 changes the output first at E10, a latency of 10 cyc
 register stage without logic, so the output flops sit at the pins with a full cycle for the east budget.
 
 With ``loop_enable`` at 0, ``P`` is cleared in every cycle and ``I`` holds. With the loop enabled, ``P`` holds its value
-between error words.
+between error words. ``I``, ``P`` and ``o`` are 0 after reset.
 
 ``clampI`` limits ``I`` to ``[(31 - ifbin) 2^27, (97 - ifbin) 2^27]``, one bin beyond the offset clamp on each side, so that
 the integrator stops integrating toward a clamped side.
@@ -374,9 +375,18 @@ the clk domain are specified in the interface document. The transfer is a toggle
   without acting on it, while the other side is in reset, during its own reset, and for three cycles after either ends.
   A sender with an outstanding transfer abandons it, and sets ``load_lost``, when it sees the other side in reset.
 
-The status holding registers have no reset, so a status captured before a reset of the clk domain still returns
-intact if the acknowledge reaches the ring side before the reset does. The ring domain counts its reset like the clk domain:
-if ``ring_rst_n`` rises between ring edges j-1 and j, edge j+2 is the ring domain's first edge out of reset.
+Loads at the minimum spacing of seven ring cycles (35 ns) can both be captured before one frame boundary, because a frame
+is 48 clk cycles (42.7 ns at 889 ps, 38.4 ns at 800 ps). Both are then taken and acknowledged, and both act at that
+boundary, where the later load's settings become active. If the earlier load has ``load_init`` set, the integrator is
+still loaded at that boundary with the earlier load's initial frequency, unless the later load sets ``load_init`` itself,
+in which case the later load's initial frequency is loaded. A load captured on the edge at which an earlier pending load
+applies waits for the next boundary, and the earlier load applies with its own settings.
+
+The status holding registers have no reset. A status captured before a reset of the clk domain returns intact only if it
+reaches R5 to R7 before the ring side sees the reset. Otherwise the ring side abandons the transfer and sets
+``load_lost``. A ring reset discards a status that has not yet been copied into R5 to R7, so the events that its capture
+took from the sticky bits are not reported. The ring domain counts its reset like the clk domain: if ``ring_rst_n`` rises
+between ring edges j-1 and j, edge j+2 is the ring domain's first edge out of reset.
 
 A reset of the clk domain alone therefore leaves the ring and its registers as they are; the clk domain runs on reset
 defaults until the next ``ring_load``. A reset of the ring domain alone clears the ring and its shadow registers; the clk
@@ -389,27 +399,43 @@ Status bits
 edge at which its sticky bit first holds it. A capture at a later edge reports the event, and a capture at that edge or
 earlier leaves it for the next load.
 
-``fft_saturated`` is set by the split. Its events are counted from the block's read start edge (``SPLIT_START + 48 b``),
-with n the read cycle of the word (0 to 31).
+Events of the split and the IFFT are counted from the block's read start edge (``SPLIT_START + 48 b``), with n the read
+cycle of the word (0 to 31). E3 and E10 are the stages of the loop timing table.
 
 .. list-table::
    :header-rows: 1
 
-   * - event
-     - ``fft_saturated`` holds it from edge
-   * - a bin word read with its flag set, as ``A`` or ``B`` of either lane
+   * - bit
+     - event
+     - held from edge
+   * - ``offset_clamped``
+     - ``o_raw`` outside the clamp
+     - E3 + 1, the edge after the one that computes ``o``
+   * - ``fft_saturated``
+     - a bin word read with its flag set, as ``A`` or ``B`` of either lane
      - read start + 7 + n
-   * - a saturation in ``X``
+   * - ``fft_saturated``
+     - a saturation in ``X``
      - read start + 9 + n
+   * - ``out_saturated``
+     - a saturation in the IFFT or in the 10-bit conversion
+     - an edge from read start + 11 to read start + 82, by stage and position
+   * - ``out_saturated``
+     - a saturation in the rotator
+     - E10, the edge at which that sample is on ``bb_i`` and ``bb_q``
+
+A capture from read start + 11 to read start + 82 may report an IFFT or conversion saturation of that block or leave it
+for the next load.
 
 Resets
 ------
 
 Both resets are asynchronous at the pins, synchronized by two flops in their own domain, and synchronous inside; no flop has an
-asynchronous reset. Both clocks must run during a reset. ``rst_n`` must stay low for at least 20 ns, which lets the ring
-domain see it through its synchronizer, and ``ring_rst_n`` for at least 20 ns as well. Counted in whole cycles, rounded
-up, that is 23 clk cycles at 889 ps, 25 at 800 ps, and 4 ring cycles. No port accepts a transfer while the logic behind it
-is in reset: ADC words and error words are ignored, and ``ring_load`` and ``ring_shift`` are ignored in ring reset.
+asynchronous reset. Both clocks must run during a reset. ``rst_n`` must stay low for at least 20 ns and at least four
+``ring_clk`` cycles, so that the ring domain sees it through its synchronizer at any ring clock period, and ``ring_rst_n``
+for at least 20 ns. Counted in whole cycles, rounded up, 20 ns is 23 clk cycles at 889 ps, 25 at 800 ps, and 4 ring
+cycles at 5 ns. No port accepts a transfer while the logic behind it is in reset: ADC words and error words are ignored,
+and ``ring_load`` and ``ring_shift`` are ignored in ring reset.
 
 Timing table
 ------------
@@ -674,9 +700,10 @@ outside the 64 selected bins is lost; the floating-point version of the same blo
 With a carrier half a bin above ``c``, loop off, the kept samples 8 to 55 carry 5 to 12 LSB rms of error at an output level
 of 400 LSB (up to 3%), worst at the first and last kept positions, against 318 LSB rms at sample 0 and 70 at sample 63.
 
-At a bin step the output phase is continuous to 0.13 degree for a carrier on a bin. For a carrier between bins, block
-edges already jump by up to 1.75 degrees from the block method itself, and a bin step adds no more than that (up to 1.55
-degrees measured). Without the NCO phase step the jump would be 39.4 degrees (7/64 cycle).
+At the delivered width (W = 9) and a bin step, the output phase is continuous to 0.28 degree for a carrier on a bin. For a
+carrier between bins, block starts without a step already jump by up to 4.44 degrees from the block method itself, and a
+bin step jumps by up to 4.34 degrees, measured with one tone phase by the phase run at W = 9 (reference model,
+Quality figures). Without the NCO phase step the jump would be 39.4 degrees (7/64 cycle).
 
 Clocks
 ------

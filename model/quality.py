@@ -14,6 +14,8 @@ RESET_LINES = 30
 CYCLE0_LINE = RESET_LINES + 2
 CONFIG_RING_LINE = 12
 SKIP_BLOCKS = 6
+# Phase runs at the delivered FFT width unless --phase-width names another
+PHASE_WIDTH = 9
 
 
 def ring_lines(clk_lines):
@@ -222,14 +224,15 @@ def part_block_ends():
 
 # (c) phase continuity across bin steps
 
-def phase_run(tone, delay, word, ishift):
+def phase_run(tone, delay, word, ishift, width):
     blocks = 120
     count = 4 * 48 * blocks
     n = np.arange(count)
     quantized = np.clip(np.round(100.0 * np.cos(2 * np.pi * tone * n / 256.0 + 0.7)), -127, 127)
     schedule = [word] * 12 + [-word] * 24 + [word] * 12
-    errors = [(48 * (8 + delay + 2 * index) + 30 + 7 * delay, value) for index, value in enumerate(schedule)]
-    result = run_chain(quantized, 10, {"ishift": ishift, "pshift": 15}, errors)
+    # Keep every start inside one frame, so that the four delays step at four different block numbers mod 4
+    errors = [(48 * (8 + delay + 2 * index) + 30 + 5 * delay, value) for index, value in enumerate(schedule)]
+    result = run_chain(quantized, width, {"ishift": ishift, "pshift": 15}, errors)
     output = result["output"]
     advance = np.angle(output[1:] * np.conj(output[:-1]))
     expected = 2 * np.pi * (tone - 64 - result["loop_frequency"][1:]) / 64.0
@@ -241,8 +244,8 @@ def phase_run(tone, delay, word, ishift):
     return result, jump, valid, steps, boundaries
 
 
-def part_phase():
-    print("quality: (c) output phase across bin steps, ramps up and down at each block number mod 4")
+def part_phase(width):
+    print("quality: (c) output phase across bin steps at W={}, ramps up and down at each block number mod 4".format(width))
     ishift = 0
     word = int(round(0.125 * (1 << (12 + ishift))))
     rows = []
@@ -253,7 +256,7 @@ def part_phase():
         anywhere = 0.0
         count = 0
         for delay in range(4):
-            result, jump, valid, steps, boundaries = phase_run(tone, delay, word, ishift)
+            result, jump, valid, steps, boundaries = phase_run(tone, delay, word, ishift, width)
             centres = result["centre"]
             for index in np.nonzero(steps)[0]:
                 direction = "up" if centres[index + 1] > centres[index] else "down"
@@ -276,7 +279,8 @@ def main():
     print("quality: SPLIT_START={} L_OUT={}".format(timing.SPLIT_START, timing.L_OUT))
     snr_rows = part_snr()
     end_rows, level = part_block_ends()
-    phase_rows = part_phase()
+    phase_width = int(sys.argv[sys.argv.index("--phase-width") + 1]) if "--phase-width" in sys.argv else PHASE_WIDTH
+    phase_rows = part_phase(phase_width)
     print()
     print("quality: summary")
     print("  {:34s} {:>8} {:>8} {:>8} {:>8}".format("SNR (dB)", "W=9", "W=10", "W=11", "W=12"))
