@@ -23,6 +23,7 @@ period_ps=$(python3 -c "import sys; print(round(float(sys.argv[1]) * 1000))" "$p
 cases=$root/tests/cases
 [ "$period_ps" = 889 ] || cases=$cases/period_${period_ps}ps
 mkdir -p "$out" || { echo "load_pair: cannot write $out"; echo "LOAD PAIR FAIL"; exit 1; }
+out=$(cd "$out" && pwd)
 
 # Collect the copy's sources
 # A relocated copy names its files from the project's root, an unrelocated one from its own root.
