@@ -26,7 +26,7 @@ export RTL_FILES
 # Parameters of a speed grade
 # Left empty, each takes the block's own value in flow/settings.tcl. A parameter that is set joins every stage's digest.
 FLOW_SDC ?= constraints/func.sdc
-FLOW_PARAMETERS := FLOW_PERIOD_PS FLOW_ABC_TARGET_PS FLOW_VT_POLICY FLOW_SKEW_CHAIN_ENDS FLOW_SLVT_TARGET_PS FLOW_SLVT_CAP_MW \
+FLOW_PARAMETERS := FLOW_PERIOD_PS FLOW_ABC_TARGET_PS FLOW_VT_POLICY FLOW_SLVT_TARGET_PS FLOW_SLVT_CAP_MW \
   FLOW_QUANT_RESERVE_PS
 export FLOW_SDC $(FLOW_PARAMETERS)
 FLOW_SETTINGS := $(strip $(foreach name,$(FLOW_PARAMETERS),$(if $($(name)),$(name)=$($(name)))))

@@ -20,7 +20,7 @@ FAST_SLVT_TARGET_PS ?= 25
 FAST_SLVT_CAP_MW ?= 1.0
 FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" FLOW_SDC=$(FAST_SDC) \
   FLOW_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_ABC_TARGET_PS=$(FAST_ABC_TARGET_PS) FLOW_VT_POLICY=priced \
-  FLOW_SKEW_CHAIN_ENDS=1 FLOW_SLVT_TARGET_PS=$(FAST_SLVT_TARGET_PS) FLOW_SLVT_CAP_MW=$(FAST_SLVT_CAP_MW) \
+  FLOW_SLVT_TARGET_PS=$(FAST_SLVT_TARGET_PS) FLOW_SLVT_CAP_MW=$(FAST_SLVT_CAP_MW) \
   FLOW_QUANT_RESERVE_PS=none \
   ACTIVITY_ARGS="--period-ns $(FAST_PERIOD_NS) --sdc $(FAST_SDC) --limits $(FAST_LIMITS)"
 

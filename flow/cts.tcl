@@ -475,49 +475,47 @@ proc chain_end_registers {} {
   }
   return $found
 }
-if {$skew_chain_ends} {
-  set chain_ends [chain_end_registers]
-  set skew_registers [dict merge $port_registers $chain_ends]
-  puts "cts: [dict size $chain_ends] chain ends on clk, [dict size $skew_registers] registers on port paths"
-  set raised [raise_late_registers $skew_registers [mean_clock_arrival clk SS]]
-  puts "cts: $raised moves up the tree after stitching"
+set chain_ends [chain_end_registers]
+set skew_registers [dict merge $port_registers $chain_ends]
+puts "cts: [dict size $chain_ends] chain ends on clk, [dict size $skew_registers] registers on port paths"
+set raised [raise_late_registers $skew_registers [mean_clock_arrival clk SS]]
+puts "cts: $raised moves up the tree after stitching"
 
-  # Return raised registers that the sized tree left early to their first leaf
-  set clock_mean [mean_clock_arrival clk SS]
-  set raised_pins {}
-  foreach cell [get_cells *] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {[dict exists $raised_from $inst]} {
-      foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} {
-          dict set raised_pins $inst $pin
-        }
+# Return raised registers that the sized tree left early to their first leaf
+set clock_mean [mean_clock_arrival clk SS]
+set raised_pins {}
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $raised_from $inst]} {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        dict set raised_pins $inst $pin
       }
     }
   }
-  set lowered 0
-  dict for {inst leaf} $raised_from {
-    set clock_pin [dict get $raised_pins $inst]
-    set early [expr {[get_property $clock_pin arrival_max_rise] - $clock_mean}]
-    if {$early >= -15.0} continue
-    set iterm [$inst findITerm CLK]
-    set raised_net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $leaf
-    estimate_parasitics -placement
-    set now [expr {[get_property $clock_pin arrival_max_rise] - $clock_mean}]
-    if {abs($now) >= abs($early)} {
-      $iterm disconnect
-      $iterm connect $raised_net
-      estimate_parasitics -placement
-    } else {
-      incr lowered
-      puts [format "cts: %s back on %s, %.1f ps early, now %.1f" [string map {\\ ""} [$inst getName]] \
-        [$leaf getName] [expr {-$early}] $now]
-    }
-  }
-  puts "cts: $lowered registers back on their first leaf"
 }
+set lowered 0
+dict for {inst leaf} $raised_from {
+  set clock_pin [dict get $raised_pins $inst]
+  set early [expr {[get_property $clock_pin arrival_max_rise] - $clock_mean}]
+  if {$early >= -15.0} continue
+  set iterm [$inst findITerm CLK]
+  set raised_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $leaf
+  estimate_parasitics -placement
+  set now [expr {[get_property $clock_pin arrival_max_rise] - $clock_mean}]
+  if {abs($now) >= abs($early)} {
+    $iterm disconnect
+    $iterm connect $raised_net
+    estimate_parasitics -placement
+  } else {
+    incr lowered
+    puts [format "cts: %s back on %s, %.1f ps early, now %.1f" [string map {\\ ""} [$inst getName]] \
+      [$leaf getName] [expr {-$early}] $now]
+  }
+}
+puts "cts: $lowered registers back on their first leaf"
 
 # Tree figures before repair
 set report [open $build_dir/cts.rpt w]
@@ -681,34 +679,32 @@ say $report "shift_leaf_changes_after_restitch $leaf_changes_after"
 # Hold the port skew to 5% of the period
 # The registers on port paths must sit within 5% of the period of the clock's mean arrival at every corner, each
 # taken midway between its early and late arrival, as sign-off measures it.
-if {$skew_chain_ends} {
-  lassign [::clock_arrival::measure clk] clock_name clock_latencies clock_means
-  set skew_limit [expr {0.05 * $clock_period_ps}]
-  set skew_failures {}
-  dict for {corner mean} $clock_means {
-    set skew 0.0
-    set farthest ""
-    set counted 0
-    dict for {pin corners} $clock_latencies {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {![dict exists $skew_registers $inst] || ![dict exists $corners $corner]} continue
-      incr counted
-      set offset [expr {1e12 * abs([dict get $corners $corner] - $mean)}]
-      if {$offset > $skew} {
-        set skew $offset
-        set farthest [string map {\\ ""} [$inst getName]]
-      }
+lassign [::clock_arrival::measure clk] clock_name clock_latencies clock_means
+set skew_limit [expr {0.05 * $clock_period_ps}]
+set skew_failures {}
+dict for {corner mean} $clock_means {
+  set skew 0.0
+  set farthest ""
+  set counted 0
+  dict for {pin corners} $clock_latencies {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $skew_registers $inst] || ![dict exists $corners $corner]} continue
+    incr counted
+    set offset [expr {1e12 * abs([dict get $corners $corner] - $mean)}]
+    if {$offset > $skew} {
+      set skew $offset
+      set farthest [string map {\\ ""} [$inst getName]]
     }
-    set corner_name [string tolower $corner]
-    say $report [format "port_skew_%s_ps %.1f" $corner_name $skew]
-    say $report "port_skew_${corner_name}_farthest $farthest"
-    say $report "port_skew_${corner_name}_registers $counted"
-    if {$counted != [dict size $skew_registers]} {
-      lappend skew_failures "$counted of [dict size $skew_registers] port-path registers timed at $corner"
-    }
-    if {$skew > $skew_limit} {
-      lappend skew_failures [format "port skew %.1f ps at %s over %.1f ps" $skew $corner $skew_limit]
-    }
+  }
+  set corner_name [string tolower $corner]
+  say $report [format "port_skew_%s_ps %.1f" $corner_name $skew]
+  say $report "port_skew_${corner_name}_farthest $farthest"
+  say $report "port_skew_${corner_name}_registers $counted"
+  if {$counted != [dict size $skew_registers]} {
+    lappend skew_failures "$counted of [dict size $skew_registers] port-path registers timed at $corner"
+  }
+  if {$skew > $skew_limit} {
+    lappend skew_failures [format "port skew %.1f ps at %s over %.1f ps" $skew $corner $skew_limit]
   }
 }
 close $report
@@ -717,6 +713,6 @@ report_clock_skew -hold >> $build_dir/cts_skew.rpt
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $build_dir/cts_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $build_dir/cts_hold.rpt
 report_checks -path_delay max -scenes SS -to [get_ports {bb_* scan_out*}] -format full_clock_expanded > $build_dir/cts_ports.rpt
-if {$skew_chain_ends && [llength $skew_failures]} {
+if {[llength $skew_failures]} {
   error "cts: [join $skew_failures {; }]"
 }

@@ -23,13 +23,16 @@ proc say {channel line} {
 say $report "start $start_odb"
 
 # Views at the slow and fast corners
+# The wires are read before the constraints, so that the port budgets count from the registers' mean clock arrival on
+# extracted wires, as sign-off counts them. Read the other way round, the repair left a scan_in path at +9.3 ps in
+# sign-off while it read every endpoint at +12.2 ps or more itself.
 read_corner_views
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
 set_estimates
 set_routing_layers -clock M5-$signal_top_layer
 read_spef $start_spef
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 
 say $report "extracted_setup_wns_ss_ps [slack_ps SS max]"
 say $report "extracted_hold_wns_ss_ps [slack_ps SS min]"

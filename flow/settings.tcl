@@ -26,7 +26,6 @@ set clock_period_ps [flow_parameter FLOW_PERIOD_PS 889]
 set func_sdc [flow_parameter FLOW_SDC constraints/func.sdc]
 set abc_target_ps [flow_parameter FLOW_ABC_TARGET_PS $clock_period_ps]
 set vt_policy [flow_parameter FLOW_VT_POLICY repair]
-set skew_chain_ends [flow_parameter FLOW_SKEW_CHAIN_ENDS 0]
 set slvt_target_ps [flow_parameter FLOW_SLVT_TARGET_PS 25.0]
 set slvt_cap_mw [flow_parameter FLOW_SLVT_CAP_MW 1.0]
 if {$vt_policy ni {repair priced}} {

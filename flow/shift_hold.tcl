@@ -5,11 +5,11 @@ suppress_message STA 1212
 read_db $::env(SHIFT_ODB)
 read_corner_views
 set ::clock_tree_built 1
-read_sdc constraints/scan_shift.sdc
-set_propagated_clock [all_clocks]
 set_estimates
 set_routing_layers -clock M5-$signal_top_layer
 read_spef $::env(SHIFT_SPEF)
+read_sdc constraints/scan_shift.sdc
+set_propagated_clock [all_clocks]
 
 # List every endpoint under the hold target at FF
 # The repair that reads this list runs in functional mode, so shift mode gets its own timing here: scan_en at 1 turns
