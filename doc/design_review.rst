@@ -385,11 +385,12 @@ limits of the grade and the release 1.3 project. The plan was fixed before the w
      - Sign-off's port skew covers 94 registers, 23 of them chain ends, but the tree stage raised only the ``adc_``,
        ``cr_`` and ``bb_`` flops, and before the chains were stitched again, so on a new tree a chain end can land on any
        leaf.
-     - With ``FLOW_SKEW_CHAIN_ENDS``, the tree stage raises late chain ends and port registers again after the chains are
+     - At every level the tree stage raises late chain ends and port registers again after the chains are
        stitched along the tree, returns raised registers that the sized tree left early, and fails when the port skew of
        the 94 registers is over 5% of the period at any corner.
      - The tree stage's ``port_skew_*`` lines; run ``fast-tree-a`` failed on them (47.6 ps at SS) before the chain ends
-       were traced through the clock gates; sign-off's clocks check at ``ddc_fast`` (``runs/release_1_4.rst``)
+       were traced through the clock gates; sign-off's clocks check at ``ddc_fast`` (``runs/release_1_4.rst``) and, since
+       run ``route-15a`` failed it at 45.1 ps with the step left to the grade, at every level (``runs/release_1_5.rst``)
    * - R9-4
      - medium
      - A recovery pass that takes an XNOR2x2 from LVT to RVT would be timed wrongly at one corner, since the RVT views of

@@ -721,8 +721,9 @@ The clock tree is built from the east-edge pin. The SRAM clock pins are taken of
 to the register tree next to them, so that each macro is clocked with the flops that face it. The ``bb_`` and ``cr_`` flops
 at the east pins sit closest to the root, so that their insertion delay stays small against the 578 ps port budgets.
 
-The ``ring_clk`` tree is much smaller than the ``clk`` tree, and twelve buffers at its root delay it to the same mean
-insertion at SS (about 320 ps). In ``scan_shift`` both clocks come from the tester in phase, and the paths between them are
+The ``ring_clk`` tree is much smaller than the ``clk`` tree, and buffers at its root delay it to the mean insertion of
+``clk`` at SS, nine in the delivered tree and ten in the speed grade's (integration notes, Clock insertion delay). In
+``scan_shift`` both clocks come from the tester in phase, and the paths between them are
 timed for hold, so the equal insertion keeps them from needing hold buffers. In ``func`` the two clocks are asynchronous,
 and the delay only moves the ring's port budgets, which count from the mean arrival.
 

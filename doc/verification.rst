@@ -422,7 +422,7 @@ Each check that the project writes was run once on an input that it must reject.
        copy of ``eco/loop_path.patch``: 35 of 9,645 points unproven, all of them ``u_tracking_loop.integrator`` next
        state bits, and exit 1
    * - port skew at the tree stage
-     - ``flow/cts.tcl`` with ``FLOW_SKEW_CHAIN_ENDS=1``
+     - ``flow/cts.tcl``
      - run ``fast-tree-a``, whose tree left ``u_adc_input.adc_word[16]`` 47.6 ps from the mean at SS: ``cts: port skew
        47.6 ps at SS over 40.0 ps`` and the stage failed
    * - stage record of the grade

@@ -64,16 +64,22 @@ metal-map: metal-synth $(if $(filter $(ECO_DIR)/final.odb,$(METAL_START)),eco-gd
 # The touched nets are routed in a scratch session with every other net held as special wiring, spliced into the
 # patched DEF and read into a fresh database, which must match the start but for those nets. The router's check of
 # the spliced layout can mark corners that the scratch route did not see; flow/metal_final.tcl then writes them as
-# keep-outs and exits with status 3, and the route runs again around them, at most three times.
-METAL_ATTEMPTS := 3
-METAL_ROUTE_RUN = rm -f $(METAL_DIR)/metal_keepouts.txt && for attempt in $$(seq $(METAL_ATTEMPTS)); do \
-  $(METAL_OPENROAD) flow/metal_route.tcl || exit 1; \
+# keep-outs and exits with status 3, and the route runs again around them. A scratch route that shorts a touched net to
+# a held net's wire releases that net and exits with status 3 itself, and the next attempt routes it too. The attempts
+# are at most four.
+METAL_ATTEMPTS := 4
+METAL_ROUTE_RUN = rm -f $(METAL_DIR)/metal_keepouts.txt $(METAL_DIR)/metal_released.txt && \
+  for attempt in $$(seq $(METAL_ATTEMPTS)); do \
+  $(METAL_OPENROAD) flow/metal_route.tcl; status=$$?; \
+  if [ $$status -eq 3 ]; then echo "metal: attempt $$attempt shorted held nets at the change"; continue; fi; \
+  [ $$status -eq 0 ] || exit $$status; \
   python3 scripts/splice_def.py splice --patched $(METAL_DIR)/patched.def --routed $(METAL_DIR)/routed.def \
-    --nets $(METAL_DIR)/metal_nets.txt --out $(METAL_DIR)/spliced.def --supply-pins $(METAL_DIR)/supply_pins.txt || exit 1; \
+    --nets $(METAL_DIR)/metal_nets.txt $$([ -f $(METAL_DIR)/metal_released.txt ] && echo --released $(METAL_DIR)/metal_released.txt) \
+    --out $(METAL_DIR)/spliced.def --supply-pins $(METAL_DIR)/supply_pins.txt || exit 1; \
   $(METAL_OPENROAD) flow/metal_final.tcl; status=$$?; \
   if [ $$status -eq 0 ]; then \
     python3 scripts/splice_def.py compare --start $(METAL_DIR)/start.def --final $(METAL_DIR)/final.def \
-      --nets $(METAL_DIR)/metal_nets.txt --report $(METAL_DIR)/metal_compare.rpt; exit $$?; \
+      --nets $(METAL_DIR)/metal_routed_nets.txt --report $(METAL_DIR)/metal_compare.rpt; exit $$?; \
   fi; \
   [ $$status -eq 3 ] || exit $$status; echo "metal: attempt $$attempt left markers at the change"; \
   done; exit 1

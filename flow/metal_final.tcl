@@ -74,7 +74,7 @@ if {$unrouted > 0} {
 # new wires (7 markers on M3 in run metal-spares-a). The spliced layout is therefore checked around the touched nets,
 # and each marker that names a touched net becomes a keep-out for the next scratch route.
 set touched {}
-foreach name [split [string trim [read_text $build_dir/metal_nets.txt]]] {
+foreach name [split [string trim [read_text $build_dir/metal_routed_nets.txt]]] {
   dict set touched $name 1
 }
 set area {}

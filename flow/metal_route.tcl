@@ -26,6 +26,28 @@ foreach name [split [string trim [read_text $build_dir/metal_nets.txt]]] {
 }
 say $report "nets_touched [dict size $touched]"
 
+# Release the held nets that an earlier attempt shorted
+# A held wire can cover the only access to a spare cell's pin, so the router shorts the new net to it. Such a net
+# loses its wires here and is routed again with the touched nets, in metal only.
+set released {}
+if {[file exists $build_dir/metal_released.txt]} {
+  foreach name [split [string trim [read_text $build_dir/metal_released.txt]]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "metal_route: released net $name is not in the patched layout"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched $name 1
+    dict set released $name 1
+  }
+}
+say $report "nets_released [dict size $released]"
+set channel [open $build_dir/metal_routed_nets.txt w]
+puts $channel [join [dict keys $touched] \n]
+close $channel
+
 # Hold every other net as special wiring
 # Each shape of a held net becomes a special box of its own, so the router sees it as fixed metal of that net and
 # neither moves nor rips it up.
@@ -119,10 +141,40 @@ foreach name [dict keys $touched] {
   }
 }
 say $report "nets_unrouted [llength $unrouted]"
+
+# Release each held net that a marker shorts to a touched net, and route again
+# The make file runs the route again when this script exits with status 3.
+set shorted {}
+if {$markers > 0} {
+  foreach marker [lrange [split [regsub -all {violation type:} [read_text $build_dir/metal_route_drc.rpt] "\x01"] "\x01"] 1 end] {
+    if {[string trim [lindex [split $marker \n] 0]] ne "Short"} continue
+    set names {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $marker] {
+      lappend names [string map {\\ ""} $name]
+    }
+    set held_names {}
+    foreach name $names {
+      if {![dict exists $touched $name]} {
+        lappend held_names $name
+      }
+    }
+    if {[llength $held_names] == 1 && [llength $names] == 2} {
+      dict set shorted [lindex $held_names 0] 1
+    }
+  }
+}
+say $report "held_nets_shorted [dict size $shorted]"
 write_def $build_dir/routed.def
 close $report
 if {[llength $unrouted]} {
   error "metal_route: no wires on [join $unrouted { }]"
+}
+if {$markers > 0 && [dict size $shorted]} {
+  set channel [open $build_dir/metal_released.txt a]
+  puts $channel [join [dict keys $shorted] \n]
+  close $channel
+  puts "metal_route: releasing [join [dict keys $shorted] { }] and routing again"
+  exit 3
 }
 if {$markers > 0} {
   error "metal_route: $markers detailed routing violations"

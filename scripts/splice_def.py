@@ -83,6 +83,7 @@ def write_def(path, header, sections, order):
 
 def splice(arguments):
     names = read_names(arguments.nets)
+    released = read_names(arguments.released) if arguments.released else []
     header, sections, order = read_def(arguments.patched)
     _, routed_sections, _ = read_def(arguments.routed)
     patched_nets = entries(sections["NETS"])
@@ -90,12 +91,13 @@ def splice(arguments):
     failures = []
 
     # Take each touched net's entry from the scratch route
-    for name in names:
+    # A released net keeps its start's wires in the patched DEF, which the scratch route's replace.
+    for name in names + [name for name in released if name not in names]:
         if name not in patched_nets:
             failures.append(f"{name} is not in the patched DEF")
         elif name not in routed_nets:
             failures.append(f"{name} is not among the routed nets")
-        elif wired(patched_nets[name]):
+        elif name not in released and wired(patched_nets[name]):
             failures.append(f"{name} still has wires in the patched DEF")
         elif connections(patched_nets[name]) != connections(routed_nets[name]):
             failures.append(f"{name} has other pins in the scratch route")
@@ -125,7 +127,8 @@ def splice(arguments):
     sections["NETS"] = [sections["NETS"][0]] + [line for lines in patched_nets.values() for line in lines] \
         + [sections["NETS"][-1]]
     write_def(arguments.out, header, sections, order)
-    print(f"splice_def: spliced {len(names)} nets and {added_vias} via definitions into {arguments.out}")
+    print(f"splice_def: spliced {len(names)} touched and {len(released)} released nets and {added_vias} via definitions "
+          f"into {arguments.out}")
 
     # List the supply pins that the DEF names one by one
     # A DEF reader connects them as special wiring through the SPECIALNETS wildcard, so the final session clears that
@@ -222,6 +225,7 @@ def main():
     command.add_argument("--patched", required=True)
     command.add_argument("--routed", required=True)
     command.add_argument("--nets", required=True, help="touched nets, one a line")
+    command.add_argument("--released", help="held nets released to the scratch route, one a line")
     command.add_argument("--out", required=True)
     command.add_argument("--supply-pins", required=True, help="supply pins listed under NETS, written here")
     command = commands.add_parser("compare", help="check that only the touched nets differ from the start")
