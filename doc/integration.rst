@@ -105,8 +105,9 @@ Clock insertion delay
 
 Balance the chip's clock tree to the block's mean insertion delay. The figures are measured from each clock pin to the
 clock pins of the block's registers and macros, on the extracted layout with the 5% derates (earliest with the early
-derate, latest with the late one). They come from ``scripts/boundary_timing.tcl`` on the frozen database of release 1.1
-(run ``route-fix``) with sign-off's extraction.
+derate, latest with the late one). They come from ``scripts/boundary_timing.tcl`` on the rounding ECO's database (run
+``eco-15b``) with the flow's extraction. The frozen design (run ``route-15b``) shares its tree and differs from it by
+less than 0.5 ps.
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -118,38 +119,38 @@ derate, latest with the late one). They come from ``scripts/boundary_timing.tcl`
      - latest
    * - ``clk``
      - SS
-     - 305.9
-     - 243.4
-     - 379.3
+     - 288.8
+     - 226.2
+     - 383.0
    * - ``clk``
      - FF
-     - 174.2
-     - 139.1
-     - 219.5
+     - 164.4
+     - 130.9
+     - 215.9
    * - ``ring_clk``
      - SS
-     - 317.0
-     - 293.5
-     - 341.8
+     - 278.0
+     - 256.4
+     - 299.8
    * - ``ring_clk``
      - FF
-     - 177.5
-     - 164.6
-     - 191.4
+     - 156.1
+     - 144.0
+     - 168.3
 
 Each macro clock pin hangs on a leaf buffer of its own, driven from the parent of the nearest register leaf, so the
 macros are clocked at the level of the registers beside them, and no macro clock passes a clock gate. The ``ring_clk``
 tree is delayed at its root to the mean of ``clk``, so that both arrive together in ``scan_shift``. The spread of ``clk``
-runs from an input-buffer register (earliest) to an input-buffer regfile's read clock at SS and an IFFT register at FF
-(latest), and it includes the derates, which widen it by about 10% of the insertion.
+runs from the lockup latch ``scan_lockup_11_0`` (earliest) to an FFT register at SS and an output-buffer macro's clock
+at FF (latest), and it includes the derates, which widen it by about 10% of the insertion.
 
 Port timing
 ~~~~~~~~~~~
 
 Each port is driven in the constraints by a BUFx4_ASAP7_75t_R, and each output loads 4 fF, except the ``bb_`` outputs at
-10 fF. Every port has a BUFx4 of its own inside the block. The worst slack at SS, against the budgets above and counted
-from the mean clock arrival, is given below for the frozen database of release 1.1 (run ``route-fix``). The port
-registers on ``clk`` arrive within 36 ps of the mean at SS (port skew in sign-off), against the 44 ps allowed.
+10 fF. Every port has a BUFx4 of its own inside the block. The worst slack at SS and FF, against the budgets above and
+counted from the mean clock arrival, is given below for the same database. The port registers and chain ends on ``clk``
+arrive within 33.2 ps of the mean at SS (sign-off's port skew), against the 44.45 ps allowed.
 
 .. list-table:: Worst slack at the ports, func mode (ps)
    :header-rows: 1
@@ -158,26 +159,26 @@ registers on ``clk`` arrive within 36 ps of the mean at SS (port skew in sign-of
      - setup at SS
      - hold at FF
    * - ``adc_data`` inputs
-     - +284.4
-     - +21.9
+     - +306.4
+     - +15.5
    * - ``cr_err``, ``cr_err_valid`` inputs
-     - +68.9
-     - +17.7
+     - +92.4
+     - +14.0
    * - ``ring_din``, ``ring_shift``, ``ring_load`` inputs
-     - +1,857.8
-     - +18.3
+     - +1,974.7
+     - +16.3
    * - ``scan_in`` inputs
-     - +283.6
-     - +22.7
+     - +298.6
+     - +12.6
    * - ``bb_`` outputs
-     - +112.2
-     - +46.2
+     - +134.8
+     - +46.0
    * - ``ring_dout`` outputs
-     - +2,315.2
-     - +48.9
+     - +2,323.3
+     - +50.1
    * - ``scan_out`` outputs
-     - +350.6
-     - +47.5
+     - +277.7
+     - +49.8
 
 The 1.25 GHz speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,7 +210,7 @@ ring budgets are unchanged, and so are the drivers and loads.
      - 40
 
 The grade's layout is its own, so its tree differs. The figures below are from ``scripts/boundary_timing.tcl`` on the
-grade's routed database of run ``fast-c``, with sign-off's extraction at each corner. The ``cr_`` inputs have the least
+grade's routed database of run ``fast-15b`` with the flow's extraction at each corner. The ``cr_`` inputs have the least
 room: keep the wire from the carrier-recovery block within the 520 ps.
 
 .. list-table:: Insertion delay of the speed grade (ps)
@@ -222,24 +223,24 @@ room: keep the wire from the carrier-recovery block within the 520 ps.
      - latest
    * - ``clk``
      - SS
-     - 314.1
-     - 237.6
-     - 404.1
+     - 303.0
+     - 246.4
+     - 395.3
    * - ``clk``
      - FF
-     - 182.2
-     - 137.9
-     - 228.7
+     - 174.4
+     - 141.3
+     - 220.6
    * - ``ring_clk``
      - SS
-     - 294.8
-     - 272.0
-     - 319.2
+     - 289.4
+     - 268.3
+     - 311.4
    * - ``ring_clk``
      - FF
-     - 165.6
-     - 153.1
-     - 179.3
+     - 162.0
+     - 150.5
+     - 174.2
 
 .. list-table:: Worst slack at the ports of the speed grade, func mode (ps)
    :header-rows: 1
@@ -248,39 +249,39 @@ room: keep the wire from the carrier-recovery block within the 520 ps.
      - setup at SS
      - hold at FF
    * - ``adc_data`` inputs
-     - +206.5
-     - +30.5
+     - +208.4
+     - +31.2
    * - ``cr_err``, ``cr_err_valid`` inputs
-     - +21.2
-     - +26.5
+     - +28.4
+     - +27.1
    * - ``ring_din``, ``ring_shift``, ``ring_load`` inputs
-     - +1,942.4
-     - +14.9
+     - +1,960.4
+     - +17.4
    * - ``scan_in`` inputs
-     - +232.2
-     - +24.3
+     - +205.9
+     - +24.6
    * - ``bb_`` outputs
-     - +120.7
-     - +38.4
+     - +100.9
+     - +38.8
    * - ``ring_dout`` outputs
-     - +2,343.5
-     - +43.8
+     - +2,309.9
+     - +49.9
    * - ``scan_out`` outputs
-     - +227.9
-     - +45.3
+     - +259.6
+     - +42.1
 
-The port registers and chain ends on ``clk`` arrive within 37.5 ps of the mean at SS (sign-off's port skew), against the
+The port registers and chain ends on ``clk`` arrive within 35.4 ps of the mean at SS (sign-off's port skew), against the
 40 ps allowed.
 
 Power and supply
 ----------------
 
-Sign-off counts 97.2 mW at SS for the sustained workload (one sample per cycle), 69.7 mW of it in the 14 macros and
-27.4 mW in the standard cells (97.3 and 27.6 mW after the ECO). The macro figure is each fakeram view's own power plus
-the specification's 1.2 mW for each 64x21 macro and 2.5 mW for each 64x64 macro, and the views are typical only, so the
-power and the drop are estimates. The static drop is 2.01% on VDD and 1.90% on VSS against 3% for each rail (run
-``route-fix``). The chip must feed the block at the bump pattern that the sign-off configuration lists under
-``[power] sources``: VDD and VSS bumps on a 40 um checkerboard, each a 16 um pad over the M9 straps, fed at points on a
+Sign-off counts 96.7 mW at SS for the sustained workload (one sample per cycle) at ``ddc_eco``, 69.7 mW of it in
+the 14 macros, and 107.6 mW at ``ddc_fast``, 77.4 mW of it in the macros. The macro figure is each fakeram
+view's own power plus the specification's 1.2 mW for each 64x21 macro and 2.5 mW for each 64x64 macro (1.34 and 2.78 mW
+at ``ddc_fast``), and the views are typical only, so the power and the drop are estimates. The standard-cell power and
+the static drop of each level are in the README's table of targets (runs ``route-15b``, ``eco-15b`` and ``fast-15b``).
+The chip must feed the block at the bump pattern that the sign-off configuration lists under ``[power] sources``: VDD and VSS bumps on a 40 um checkerboard, each a 16 um pad over the M9 straps, fed at points on a
 2 um grid under each pad. At the chip, the block's drop adds to the drop of the chip's own grid.
 
 Resets

@@ -523,6 +523,76 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0
      - SIGNOFF PASS at all four levels; databases equal to ``release-1.3``'s and ``fast-c``'s
      - release 1.4
+   * - ``route-15a``
+     - 9
+     - ``ddc`` with the mended ring settings, flow of 65f390c, to sign-off
+     - +24.8
+     - 0
+     - +9.3 at FF
+     - 0
+     - 0
+     - 55,929 / 8,245.3; SIGNOFF FAIL on port skew (45.1 ps) and the hold goal
+     - release 1.5
+   * - ``fast-15a``
+     - 9
+     - ``ddc_fast`` with the mended ring settings, flow of 65f390c
+     - -2.5 at global route (estimate)
+     - 0
+     - not reached
+     - 0
+     - not run
+     - stopped in the hold repair when the flow changed
+     - release 1.5
+   * - ``route-15b``
+     - 9
+     - ``ddc``, tree step at every level, hold repair reading the wires first, to sign-off
+     - +24.7
+     - 0
+     - +11.9 at FF
+     - 0
+     - 0
+     - 55,954 / 8,247.9, 26.82 mW; SIGNOFF PASS
+     - release 1.5
+   * - ``eco-15b``
+     - 9
+     - rounding ECO on ``route-15b``, to sign-off
+     - +25.4
+     - 0
+     - +12.0 at FF
+     - 0
+     - 0
+     - 56,382 / 8,297.1, 26.95 mW, 133 frozen cells removed, 0 moved; SIGNOFF PASS
+     - release 1.5
+   * - ``metal-15a``
+     - 9
+     - metal-only change on ``eco-15b``
+     - not reached
+     - 0
+     - not reached
+     - 0
+     - 2 (M2 shorts to held nets)
+     - the scratch route stopped on two shorts at spare group 31
+     - release 1.5
+   * - ``metal-15b``
+     - 9
+     - metal-only change with the shorted held nets released
+     - not reached
+     - 0
+     - not reached
+     - 0
+     - 5 (M2, at a keep-out on a released net)
+     - the stage failed on its third attempt
+     - release 1.5
+   * - ``fast-15b``
+     - 9
+     - ``ddc_fast`` with the flow of 0cd440f, to sign-off
+     - +15.5
+     - 0
+     - +12.9 at FF
+     - 0
+     - 0
+     - 57,176 / 8,377.2, 30.22 mW, 0.2% SLVT; SIGNOFF PASS
+     - release 1.5
 
 Records:
 
@@ -559,3 +629,5 @@ Records:
   from the Liberty (``count-800``).
 - ``release_1_4.rst``: release 1.4, the speed grade ``ddc_fast`` laid out and signed off at 800 ps (``fast-place-a``,
   ``fast-place-abc``, ``fast-tree-a``, ``fast-c``), and the clean-clone run ``release-1.4``.
+- ``release_1_5.rst``: release 1.5, the ring settings' two-load mend laid out at all four levels (``route-15a``,
+  ``fast-15a``, ``route-15b``, ``eco-15b``, ``metal-15a``, ``metal-15b``, ``fast-15b``).

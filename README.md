@@ -13,209 +13,148 @@ own Yosys and OpenROAD Tcl flow.
 
 ![Routed layout](runs/layout_routed.png)
 
-*Routed frozen design of release 1.3 (run `route-13f`, `make picture-routed`): signal routing with M2 and M3 as a
+*Routed frozen design of release 1.5 (run `route-15b`, `make picture-routed`): signal routing with M2 and M3 as a
 blue-green wash, M4 orange, M5 vermilion, M6 purple and M7 blue, and the 14 macros outlined (input buffer at the west
 edge, the bin buffer's two columns, the output buffer column). The power grid is not drawn. The placed picture is
 `runs/layout_placed.png`.*
 
-## Release 1.3
+## Release 1.5
 
-Release 1.3 recovers standard-cell area at the same function, outline, macros, pins, spare groups, clocks and margins,
-against a new locked goal of at most 8,300 um2 of standard cells at every level. It changes the frozen design's scripts
-and not its RTL, so release 1.3 replaces release 1.2's frozen database, and the rounding ECO and the metal-only change
-are rebuilt on it and signed off again. The causes of the hold buffers and tie cells were removed rather than the cells
-(`runs/release_1_3.rst`):
+Release 1.5 mends the register ring, so that a load that is taken always acts at the first frame boundary after its
+capture edge. Two loads at the specified spacing of seven ring cycles can both be captured before one frame boundary,
+and the clk side used to overwrite the first load's `load_init` and initial frequency with the second load's
+settings. The interface (Where requests meet) and the specification (Register ring and crossings) state the outcome,
+and the model, the RTL (`ring_settings`) and a new bench run, `load_pair`, follow it (`runs/release_1_5.rst`). Every
+locked case is unchanged.
 
-- The hold repair uses the LVT delay cells HB1xp67 to HB4xp67, sized down to the margin, and on extracted wires puts
-  the smallest cell that covers the shortfall at the endpoint's pin (`flow/hold_cells.tcl`). No other stage may use
-  them.
-- The clock wires are estimated with the values that extraction gave for the routed tree, and the hold margins are cut
-  to the residual between estimate and extraction that a run measured (`runs/release_1_3_correlation.rst`): 14 ps
-  everywhere (was 15), 11 ps more at the macro clock pins (was 20) and 7 ps more at scan flops fed from another leaf
-  (was 10). The repair on extracted wires targets 12 ps (was 14).
-- After the tree is built the chains are stitched again along it, leaf after leaf in the tree's order and latest clock
-  first (`flow/scan_leaf.tcl`).
-- Constant pins share tie cells, at most 8 pins within 5 um (`flow/ties.tcl`).
-- Cells with 25 ps of setup slack take a smaller legal master on the first extracted wires (`flow/downsize.tcl`).
-- Every script that follows a chain or a net through buffers takes one definition of a buffer that holds the delay
-  cells (`is_buffer` in `flow/settings.tcl`).
-- Shift mode now sets its case on the scan flops' SE pins, because with the case on the `scan_en` port OpenSTA timed
-  no register behind a clock gate in that mode.
+The mend is in the frozen RTL, so every level is laid out again: the frozen design, the rounding ECO and the
+metal-only change on it, and the speed grade, each with the same flow, outline, pins, macros, spare groups and
+patches as in release 1.4. Two flow changes came from the first layout, which failed sign-off on port skew and on
+hold at a `scan_in` port: the tree stage now holds the 94 port-path registers, chain ends included, at every level,
+and the hold repair on extracted wires reads the wires before the constraints, as sign-off does.
 
-Release 1.3 is commit 2e9c80f, whose flow is that of 01a2b9b. Its databases were built and signed off stage by stage
-in the working checkout (runs `route-13f`, `eco-13f` and `metal-13f`). Each
-level's whole `signoff run` with `--record` gives **SIGNOFF PASS** at `ddc`, `ddc_eco` and `ddc_metal`, with every locked
-goal met, the standard-cell area included, and the project's own checks and views pass on all three databases
-(`runs/release_1_3.rst`). `signoff run --release` then passed at all three levels. The figures below are those runs', and `runs/signoff.csv` holds them. One
-`make signoff` from a clean clone of 2e9c80f beside the locked limits (run `release-1.3`) then gave SIGNOFF PASS at all
-three levels in 139 minutes, with the project's own checks passing, and its databases equal the stage-by-stage ones
-byte for byte. Release 1.2's figures stand beside the new ones.
+The frozen design, the rounding ECO and the speed grade were built stage by stage in the working checkout with the
+flow of commit 0cd440f and signed off with each level's whole `signoff run --record`, which gives **SIGNOFF PASS** at
+`ddc`, `ddc_eco` and `ddc_fast` with every locked goal met; the project's own checks and views pass on all three
+databases (runs `route-15b`, `eco-15b` and `fast-15b`; `runs/signoff.csv` holds their figures). **`ddc_metal` is not
+signed off in release 1.5**: on the new ECO database the metal-only change's scratch route shorted two held nets at a
+spare group, and after those nets were released (5bd0462) it still leaves 5 markers on M2 there (run `metal-15b`,
+`signoff/pending`), so `make metal`, and with it `make signoff`, stops at that stage. No `make signoff` from a clean
+clone of release 1.5 has run. The released function at 889 ps with the no-estimate word is therefore not delivered on
+release 1.5's base layers; release 1.4's `ddc_metal` database carries the ring fault.
 
-| target | limit | 1.2 frozen (`ddc`) | 1.2 ECO (`ddc_eco`) | 1.2 metal (`ddc_metal`) | 1.3 frozen | 1.3 ECO | 1.3 metal |
-|---|---|---|---|---|---|---|---|
-| main clock, setup at SS with OCV | 889 ps, 27 ps uncertainty; goal at least +10 ps | +20.9 ps | +21.0 ps | +21.0 ps | +25.4 ps | +25.3 ps | +25.3 ps |
-| hold at FF, both modes | 8 ps uncertainty; goal at least +10 ps | +14.4 ps | +14.4 ps | +14.4 ps | +11.8 ps | +12.2 ps | +12.2 ps |
-| hold at SS | 8 ps uncertainty | +37.4 ps | +34.0 ps | +34.0 ps | +21.0 ps | +20.4 ps | +20.4 ps |
-| standard-cell area | goal at most 8,300 um2 (new in 1.3) | 8,486.5 um2 | 8,538.6 um2 | 8,538.6 um2 | 8,247.8 um2 | 8,297.7 um2 | 8,297.7 um2 |
-| standard-cell power on the workload at SS | goal at most 28.4 mW | 27.5 mW | 27.6 mW | 27.6 mW | 26.8 mW | 26.9 mW | 26.9 mW |
-| ring clock / scan shift | 5 ns / 10 ns | met; shift setup +3.59 ns | met | met | met; shift setup +2.42 ns | met | met |
-| throughput | 1 sample per cycle | 1.0 (bench `workload`) | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| loop latency | at most 12 cycles | 10 cycles (bench `latency`) | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
-| east input and output delay | 578 ps | port skew 36.3 ps (44 allowed) | 35.8 ps | 35.8 ps | 36.0 ps | 36.2 ps | 36.2 ps |
-| ADC and ring port budgets | 356 ps, 2.5 ns | met | met | met | met | met | met |
-| clock-pin slew at TT | 60 ps | 41.5 ps | 41.5 ps | 41.5 ps | 44.6 ps | 46.4 ps | 46.4 ps |
-| outline | about 1.6:1, fixed at RTL freeze | die 164.646 x 104.490 um | unchanged | unchanged | unchanged | unchanged | unchanged |
-| layers | signals M1 to M7, M8 and M9 power only | M7 top, 0 router violations | same | same | same | same | same |
-| SLVT share of cells | at most 28% | 0.3% | 0.3% | 0.3% | 0.3% | 0.3% | 0.3% |
-| ECO reserve, bin_quant stage slack | at least 300 ps | 388.4 ps | 364.1 ps | 364.1 ps | 442.6 ps | 403.7 ps | 403.7 ps |
-| static IR drop | at most 3% per rail | 2.01% (estimate) | 2.01% | 2.01% | 1.82% | 1.82% | 1.82% |
-| scan | 12 balanced chains | 689 and 690 flops | 691 and 692 | 691 and 692 | 689 and 690 flops | 691 and 692 | 691 and 692 |
-| ECO: frozen cells left in place | at least 97% |  | 99.79% (126 removed, 0 moved) | all (base layers unchanged) |  | 99.76% (136 removed, 0 moved) | all (base layers unchanged) |
-| ECO: outline, pins, macros | unchanged |  | unchanged (`[frozen]`), 966 nets rerouted | unchanged, base layers too (`[frozen]`), 31 nets rerouted |  | unchanged (`[frozen]`), 924 nets rerouted | unchanged, base layers too (`[frozen]`), 30 nets rerouted |
-| placed cells | about 50,000 (corrected to about 58,000) | 59,462 with 600 spares | 59,932 | 59,932 | 55,948 with 600 spares | 56,388 | 56,388 |
-| DRC and LVS | no class of error beyond a stock block's | pass | pass | pass | pass | pass | pass |
+| target | `ddc` | `ddc_eco` | `ddc_fast` | limit |
+|---|---|---|---|---|
+| `clk` | 889 ps | 889 ps | 800 ps | 889 ps (800 ps at `ddc_fast`), 27 ps setup uncertainty |
+| setup at SS with OCV, both modes | +24.7 ps | +25.4 ps | +15.5 ps | at least +10 ps |
+| hold at FF, both modes | +11.9 ps | +12.0 ps | +12.9 ps | at least +10 ps, 8 ps uncertainty |
+| standard-cell power on the workload at SS | 26.8 mW | 27.0 mW | 30.2 mW | at most 28.4 mW (31.6 mW at `ddc_fast`) |
+| standard-cell area | 8,247.9 um2 | 8,297.1 um2 | 8,377.2 um2 | at most 8,300 um2 (8,800 at `ddc_fast`) |
+| SLVT share of cells | 0.3% | 0.3% | 0.2% | at most 28% |
+| port skew at SS | 33.1 ps | 33.2 ps | 35.4 ps | at most 44 ps (40 ps at `ddc_fast`) |
+| ADC, east and ring port budgets | met | met | met | 356, 578 and 2,500 ps (320, 520 and 2,500 at `ddc_fast`) |
+| clock-pin slew at TT | 55.3 ps | 55.3 ps | 55.2 ps | at most 60 ps |
+| static IR drop | 1.72% | 1.72% | 1.88% | at most 3% per rail |
+| ECO reserve, `bin_quant` stage slack | 329.7 ps | 327.3 ps | not applicable (rounding built in) | at least 300 ps |
+| throughput, loop latency | 1 sample per cycle, 10 cycles | the same | the same | 1 sample per cycle, at most 12 cycles |
+| placed cells | 55,954 with 600 spares | 56,382 | 57,176 | about 50,000 planned, corrected to about 58,000 |
+| scan | 12 chains, 689 and 690 flops | 691 and 692 | 691 and 692 | 12 balanced chains |
+| ECO: frozen cells in place; outline, pins, macros | | 99.76% (133 removed, 0 moved); unchanged (`[frozen]`), 881 nets rerouted | outline, pins and pin order as `ddc` (`[frozen]`) | at least 97%; unchanged |
+| outline, layers | die 164.646 x 104.490 um, signals M1 to M7 | unchanged | unchanged | fixed at RTL freeze; M8 and M9 power only |
+| DRC, LVS, router violations | pass, 0 | pass, 0 | pass, 0 | no class of error beyond a stock block's |
 
 The power and IR figures are estimates: the SRAM views are typical only, and sign-off adds the specification's 1.2 and
-2.5 mW per macro to each view's own power (69.7 mW in the 14 macros). Timing through the SRAMs rests on the same
-typical-only views.
+2.5 mW per macro (1.34 and 2.78 mW at `ddc_fast`) to each view's own power. Timing through the SRAMs rests on the same
+typical-only views. The clock insertion delay, the slack at each port group and the block's total power are in
+`doc/integration.rst`.
 
-### Earlier releases
+![Speed grade, routed](runs/fast_layout_routed.png)
 
-Release 1.2 is commit 1c58d2f. One `make signoff` from a clean clone of it (run `release-1.2b`) gave SIGNOFF PASS at
-`ddc`, `ddc_eco` and `ddc_metal` in 131 minutes (`runs/release_1_2.rst`). It put 40 spare groups into the base layers
-and proved the metal-only flow on the no-estimate word. Releases 1.0 (commit 44b4fb5) and 1.1 (commit fc73459) were
-rebuilt from their commits with the installed tools, ECOs included, and every database equals the release's own. Each
-release builds from its own commit, with the locked limits of its time.
+*Routed speed grade `ddc_fast` (run `fast-15b`): the macros stay where the frozen design has them, and the layers are
+coloured as in the picture above. The placed picture is `runs/fast_layout_placed.png`.*
+
+### The speed grade
+
+`ddc_fast` is the function of `ddc_metal` at four samples in and one baseband sample out per cycle of an 800 ps `clk`,
+in the same outline and pins, for a 5.0 GS/s transponder (`signoff/ddc_fast.toml` on the locked
+`signoff/ddc_fast.limits.toml`). Its budgets keep their share of the cycle (`constraints/fast/func.sdc`). `make fast`
+builds it into `build/fast/` from a copy of the tree with three patches, the rounding change, the no-estimate word and
+the grade's loop path, and with the grade's flow parameters (`FLOW_*` in `flow/settings.tcl`, whose defaults are the
+block's). The loop patch is proved equal to the two-patch RTL point for point (`make fast-equiv`, 9,645 of 9,645
+points). SLVT comes from one priced step after the tree (`flow/slvt_priced.tcl`); every other repair is kept from it
+(`runs/release_1_4.rst`).
 
 ### Spare cells and the metal-only change
 
-The spares take 600 cells (1.0% of the placed cells) and 68 um2 of the core, and add only leakage. Every row point lies
+The spares take 600 cells (1.1% of the placed cells) and 68 um2 of the core, and add only leakage. Every row point lies
 within 16.1 um of a group; the grid alone reaches 14.2 um, and grid points on a macro move up to 9 um (`make check`).
-On release 1.3's ECO database the metal-only change used 11 spare cells of two groups and left 549 of the 560 spare
-gates, buffers and flops, touched and rerouted 30 nets, and changed 11 layers of the GDS, M1 to M6 and V1 to V5, and no
-base layer, cell or placement (`scripts/gds_layers.py`, `runs/release_1_3.rst`). Its new paths have +347.8 ps of setup
-at SS and +59.7 ps of hold at FF in both modes on extracted wires (`flow/metal_timing.tcl`). In release 1.2 it touched
-31 nets. `doc/integration.rst` (Metal-only fixes) gives the
-procedure for the next such fix.
-
-### Power
-
-The standard cells spend 26.8 mW on the sustained workload at SS in release 1.3, against 31.6 mW in release 1.0
-(`runs/power_recovery.rst`). The 16-word delay lines are circular buffers, the clock tree takes leaves of up to 30
-registers, and logic with more than 150 ps of setup slack at the clock tree is RVT. Release 1.3's fewer hold and tie
-cells took 0.7 mW off the combinational power.
-
-| figure (mW, SS, workload) | release 1.0 | release 1.1 | release 1.2 frozen | release 1.3 frozen |
-|---|---|---|---|---|
-| total | 101.3 | 97.2 | 97.2 | 96.5 |
-| macros (views plus the stated powers) | 69.7 | 69.7 | 69.7 | 69.7 |
-| standard cells | 31.6 | 27.4 | 27.5 | 26.8 |
-| clock network | 6.8 | 4.8 | 4.8 | 4.8 |
-| sequential | 11.8 | 9.6 | 9.6 | 9.7 |
-| combinational | 12.9 | 13.1 | 13.1 | 12.4 |
-
-The macro clocks are not gated: a gate there would add its delay and slew to every macro input's hold.
+On release 1.3's ECO database the metal-only change used 11 spare cells of groups 39 and 31 and changed 11 layers of the
+GDS, M1 to M6 and V1 to V5, and no base layer (`runs/release_1_3.rst`); on release 1.5's it is not yet routed clean.
+`doc/integration.rst` (Metal-only fixes) gives the procedure for the next such fix.
 
 ### Placed size
 
 At `FFT_WIDTH` 9, the lowest accepted width, the function alone synthesizes to about 54,000 cells, so the planned size
-is corrected to about 58,000 placed cells, and the spares add 600. Release 1.3 places 55,948. The frozen database by
-class (`scripts/cell_classes.tcl`):
+is corrected to about 58,000 placed cells, and the spares add 600. The frozen database by class
+(`scripts/cell_classes.tcl`):
 
 | run | logic | flops | clock gates | lockup latches | tie cells | port buffers | repair buffers | clock buffers | hold buffers | spare cells | placed | taps |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|
+|---|---|---|---|---|
 | `release-1.0` | 43,042 | 8,263 | 69 | 1 | 731 | 115 | 1,561 | 1,154 | 3,223 | | 58,159 | 2,643 |
 | `route-fix` (release 1.1) | 42,761 | 8,271 | 99 | 1 | 731 | 115 | 1,620 | 923 | 4,284 | | 58,805 | 2,643 |
 | `route-spares` (release 1.2) | 42,761 | 8,271 | 99 | 1 | 731 | 115 | 1,624 | 923 | 4,337 | 600 | 59,462 | 2,643 |
 | `route-13f` (release 1.3) | 42,761 | 8,271 | 99 | 1 | 144 | 115 | 1,627 | 916 | 1,414 | 600 | 55,948 | 2,643 |
+| `route-15b` (release 1.5) | 42,765 | 8,271 | 100 | 1 | 150 | 115 | 1,640 | 922 | 1,390 | 600 | 55,954 | 2,643 |
 
-## Release 1.4: the 1.25 GHz speed grade
+### Earlier releases
 
-Release 1.4 adds a speed grade of the block for a 5.0 GS/s transponder: the function of `ddc_metal` at four samples in
-and one baseband sample out per cycle of an 800 ps `clk`, in the same outline and pins, signed off as a fourth level
-`ddc_fast` (`signoff/ddc_fast.toml` on the locked `signoff/ddc_fast.limits.toml`). Its budgets keep their share of the
-cycle: 320 ps on `adc_`, 520 ps on `cr_` and `bb_`, and 40 ps of port skew (`constraints/fast/func.sdc`). The grade has
-base layers of its own, built by `make fast` into `build/fast/` from a copy of the tree with three patches: the
-rounding change, the no-estimate word and the grade's loop path (`runs/release_1_4.rst`):
+Each release builds from its own commit, with the locked limits of its time, and its record is in `runs/`.
 
-- The flow takes the period, the constraints, ABC's target, the Vt policy and the port-skew registers as parameters
-  (`FLOW_*` in `flow/settings.tcl`), whose defaults are the block's, so the three released levels rebuild byte for
-  byte from the same scripts.
-- `eco/loop_path.patch` moves the loop's selects from the head of the integrator's cone to its end. It is proved equal
-  to the two-patch RTL point for point (`make fast-equiv`, 9,645 of 9,645 points) and moved the loop class from
-  -95.6 ps to +7.8 ps at placement.
-- SLVT comes from one priced step after the tree (`flow/slvt_priced.tcl`), which buys the setup that the LVT repair
-  leaves short by cell, priced by workload power at 800 ps, and returns what the slack does not need. It took 88 cells
-  for 9.9 uW; every other repair is kept from SLVT.
-- The tree stage raises late port registers and chain ends after the chains are stitched again, and fails on a port
-  skew over 5% of the period.
+| release | commit | what it delivered | release run |
+|---|---|---|---|
+| 1.0 | 44b4fb5 | the frozen design and the rounding ECO | clean clone, SIGNOFF PASS at two levels |
+| 1.1 | fc73459 | standard-cell power under its goal, hold repair on extracted wires | clean clone, SIGNOFF PASS at two levels |
+| 1.2 | 1c58d2f | spare cells in the base layers and the metal-only change, `ddc_metal` | clean clone `release-1.2b`, SIGNOFF PASS at three levels |
+| 1.3 | 2e9c80f | standard-cell area under 8,300 um2 at every level | clean clone `release-1.3`, SIGNOFF PASS at three levels |
+| 1.4 | 526eb20 | the 1.25 GHz speed grade `ddc_fast` | clean clone `release-1.4`, SIGNOFF PASS at four levels in 187 minutes |
 
-One `make signoff` from a clean clone of 526eb20 beside the locked limits (run `release-1.4`, with `make fast` started
-beside it in the same clone) gave SIGNOFF PASS at all four levels in 187 minutes, with the project's own checks and
-views passing on all four databases. Its three released databases equal release 1.3's byte for byte, its grade equals
-run `fast-c`'s, and every GDS differs from its counterpart only in its record dates. `signoff run --release` then gave
-SIGNOFF PASS at all four levels on the clone's databases. CI from a clean clone of 7d0617c passed 16 of 16 checks in
-635 s. Commits after 526eb20 change only records and documents.
-
-Each level's figures below are from sign-off's whole run. `ddc`, `ddc_eco` and `ddc_metal` are release 1.3's databases
-(run `release-1.3`), which the clean clone of release 1.4 rebuilds byte for byte (run `release-1.4`); `ddc_fast` is run
-`fast-c`, signed off with `--record` (SIGNOFF PASS, 28 checks, every goal met) and with the project's own checks
-passing (`make fast-checks`), and the clean clone's grade equals it byte for byte.
-
-| target | `ddc` | `ddc_eco` | `ddc_metal` | `ddc_fast` | limit at `ddc_fast` |
-|---|---|---|---|---|---|
-| `clk` | 889 ps | 889 ps | 889 ps | 800 ps | 800 ps, 27 ps setup uncertainty |
-| setup at SS with OCV | +25.4 ps | +25.3 ps | +25.3 ps | +19.5 ps | at least +10 ps |
-| worst setup path | IFFT: `u_twiddle16.out_first` to `u_butterfly5.out_re[7]` | the same | the same | FFT: `u_butterfly2.out_im[12]` to `u_twiddle1.g_lane[1].product_real_sum[7]` | |
-| hold at FF, both modes | +11.8 ps | +12.2 ps | +12.2 ps | +12.8 ps | at least +10 ps |
-| standard-cell power on the workload at SS | 26.8 mW | 26.9 mW | 26.9 mW | 30.1 mW | at most 31.6 mW (28.4 mW at 889 ps) |
-| SLVT share of cells | 0.3% | 0.3% | 0.3% | 0.1% | at most 28% |
-| standard-cell area | 8,247.8 um2 | 8,297.7 um2 | 8,297.7 um2 | 8,340.9 um2 | at most 8,800 um2 (8,300 at 889 ps) |
-| port skew at SS | 36.0 ps | 36.2 ps | 36.2 ps | 37.5 ps | at most 40 ps (44 at 889 ps) |
-| static IR drop | 1.82% | 1.82% | 1.82% | 2.03% | at most 3% per rail |
-| clock-pin slew at TT | 44.6 ps | 46.4 ps | 46.4 ps | 48.4 ps | at most 60 ps |
-| placed cells | 55,948 | 56,388 | 56,388 | 56,805 | |
-| throughput, loop latency | 1 sample per cycle, 10 cycles | the same | the same | the same | 1 sample per cycle, at most 12 cycles |
-| outline, pins | die 164.646 x 104.490 um | unchanged | unchanged | unchanged (`[frozen]` against `ddc`) | release 1.3's |
-| scan | 12 chains, 689 and 690 flops | 691 and 692 | 691 and 692 | 691 and 692 | 12 balanced chains |
-| DRC, LVS, router violations | pass, 0 | pass, 0 | pass, 0 | pass, 0 | |
-
-The macro powers at `ddc_fast` are the specification's scaled with the clock (1.34 and 2.78 mW a macro), and power and
-IR drop are estimates, as at the other levels.
-
-![Speed grade, routed](runs/fast_layout_routed.png)
-
-*Routed speed grade `ddc_fast` (run `fast-c`, equal to the clean clone's build): the macros stay where release 1.3 has
-them, and the layers are coloured as in the picture above. The placed picture is `runs/fast_layout_placed.png`.*
+Release 1.5 replaces the databases of releases 1.3 and 1.4 at `ddc`, `ddc_eco` and `ddc_fast`.
 
 ## What is closed and what is open
 
-Closed, by the clean-clone run `release-1.4` of 526eb20 at all four levels, with `signoff run --release` on its
-databases, and by the runs it reproduces byte for byte (`route-13f`, `eco-13f`, `metal-13f`, `fast-c`): the specification, reference model and RTL
-(frozen), with the rounding change, the no-estimate word and the grade's loop path as patches; the self-checking
-testbench (11 runs, 12 in the metal and grade copies) on the RTL and the netlists, at 889 ps and at 800 ps, with
-coverage and the mutant bars; equivalence, crossings, timing in both modes at SS, TT and FF with the 10 ps margins,
-clocks, electrical rules, routing, power, static IR drop, DRC and LVS at all four levels; the standard-cell power and
-area goals at all four levels; the fixed outline, the macro clocks and the spare groups (`make check` rejects a changed
-outline, a gated macro clock, a stripped group, a used spare, a spare flop outside the chains and a chain through a
-delay cell that the buffer definition leaves out); the rounding ECO; the metal-only change in metal and vias only; the
-speed grade in release 1.3's outline and pins at 800 ps, with SLVT at 0.1% of cells and 1.5 mW of power left; the
-hand-off views of all four databases, written and checked.
+Closed, by the stage-by-stage runs `route-15b`, `eco-15b` and `fast-15b` with `signoff run --record` at each level: the specification, reference model and RTL (frozen), with the rounding change, the no-estimate word and the
+grade's loop path as patches; the self-checking testbench (12 runs at 889 ps; 13 cases in the metal and grade copies,
+of which sign-off plays 12 and `tests/bench/run_load_pair.sh` the 13th) on the RTL and the netlists, at 889 ps and at
+800 ps, with coverage and the mutant bars; equivalence, crossings, timing in both modes at SS, TT and FF with the 10 ps
+margins, clocks, electrical rules, routing, power, static IR drop, DRC and LVS at `ddc`, `ddc_eco` and `ddc_fast`;
+the standard-cell power and area goals there; the fixed outline, the macro clocks and the spare groups (`make check`);
+the rounding ECO; the speed grade at 800 ps; the hand-off views of those three databases, written and checked.
 
 Open or weak:
+- `ddc_metal` is not rebuilt or signed off on release 1.5. The scratch route of the no-estimate word on the new ECO
+  database shorts two held nets at spare group 31 (run `metal-15a`); with those nets released it routes clean, the
+  spliced layout's check then marks 6 corners, and the route around them leaves 5 M2 markers where a keep-out sits on
+  a released net's own path (run `metal-15b`). The keep-outs should not cover a released net, or the change should
+  take other spare gates; neither has run.
+- No `make signoff` from a clean clone of release 1.5 has run, and `signoff run --release` has not been run on its
+  databases. Release 1.4's clean-clone run is the last one that showed the whole rebuild from a checkout.
+- Sign-off plays at most twelve bench runs, so on the metal and grade copies the `load_pair` run is the project's own
+  script on the copy's RTL, not sign-off's bench, and it is not run on their netlists.
+- With `loop_enable` off a wrongly kept initial load on the apply edge would be invisible, so `load_pair` runs the loop
+  on and sends one error word after the first boundary; a fault that reloads the same frequency a boundary later and
+  the word exactly cancel each other is not looked for.
+- The clock-pin slew at TT is 55.3 ps at `ddc` against 60 ps (44.6 ps in release 1.3). The worst pin is a raised port
+  register's (`u_nco_rotator.bb_i[3]`), which now hangs on a leaf driver's input net.
+- `model/quality.py` failed its own check until release 1.5: its ramp reached block numbers 0 to 2 modulo 4 only. At
+  W = 12, which is not delivered, the 64.40-bin step is 1.52 degrees against 0.95 at other block starts and the check
+  fails.
 - The unit benches of the tracking loop and the register ring do not build on the grade's copy, whose loop patch adds
-  two ports; copies with the connections passed outside the repository.
-- The global-route repair resized 7 of the grade's 88 priced SLVT cells to LVT masters, so its SLVT count fell to 81
-  where the review asked for equal counts. No repair chose SLVT.
+  two ports; copies with the connections passed outside the repository in release 1.4.
 - The downsizing on extracted wires is undone at the grade by the `bin_quant` reserve that only the released levels
-  need, so the grade gives up a little power there.
-- The grade's `offset` cone in the loop still has `apply` at its head; it is not the worst path.
-- The standard-cell area at the ECO levels is 8,297.7 um2 against the 8,300 um2 allowed, so a later change has little
-  room in it.
-- Downsizing recovers 3.4 um2, against the 75 um2 that the plan budgeted; the fractional sizes that hold most of the
+  need, so the grade gives up a little power there. The grade's `offset` cone in the loop still has `apply` at its
+  head; it is not the worst path.
+- Downsizing recovers a few um2 against the 75 um2 that the plan budgeted; the fractional sizes that hold most of the
   room are in the dont_use list.
-- The plan's count of 1,024 shift paths between leaves in release 1.2 could not be found in release 1.2's records,
-  whose tree stage logged 784; release 1.3 has 715.
 - Every row point lies within 16.1 um of a spare group, a little beyond the 15 um aimed at, where grid points fall on
   macros.
 - Mutant survivors can be three, at `fft_twiddle8.sv:239`, `split_lane.sv:167` and `ring_registers.sv:87`, each answered
@@ -223,11 +162,12 @@ Open or weak:
 - The metal-only change's database is rebuilt from its DEF, so it carries no router guides or pin-access data; a
   further change on it starts its routing afresh.
 - The hold exception on `scan_en` in shift mode rests on the shift protocol in the integration notes (Test). The
-  scan shift simulation asserts it on its own stimulus (`scan_en_protocol`), and a negative run shows the assertion
-  failing, but no tester pattern is checked.
-- Combinational power was not split by unit; the clock insertion (about 290 ps at SS, 314 ps at the grade) was not
-  shortened; the bands of the floorplan are not enforced by placement regions; the restart after DRT-1231 has run only
-  in a harness.
+  scan shift simulation asserts it on its own stimulus, and a negative run shows the assertion failing, but no tester
+  pattern is checked.
+- Combinational power was not split by unit; the clock insertion was not shortened; the bands of the floorplan are not
+  enforced by placement regions; the restart after DRT-1231 has run only in a harness.
+- The loop-path proof and the record's negative test are not in CI: the proof takes about 18 minutes, and the negative
+  test needs a finished record.
 - Power and IR drop are estimates (typical-only SRAM views with the stated macro powers added).
 - This is a flat block, so there is no flat timing across a hierarchy to check.
 
@@ -271,7 +211,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 | `make record` | cells and area by class, hold cells by endpoint class and worst slack by corner and mode of a stage's database (`RECORD_ODB`, default the clock-tree database; `RECORD_SPEF` for extracted wires) |
 | `scripts/grade_record.sh` | the speed grade's stage record of a database (`RECORD_ODB`): cells and area by class and Vt, setup at SS by path class, hold at FF, port skew and workload power at 800 ps |
 | `python3 model/gen_cases.py` | regenerates the 889 ps testbench cases in `tests/cases/` from `tests/scenarios.py`; `--period-ns` gives another period's set |
-| `python3 model/quality.py` | signal-quality figures of the arithmetic |
+| `python3 model/quality.py` | signal-quality figures of the arithmetic, with the phase run at W = 9 (`--phase-width` for another width) |
+| `tests/bench/run_load_pair.sh` | the `load_pair` bench run on a patched copy (`--root`, `--period-ns`), with `--negative` its run on the copy without the kept initial load |
 | `tests/unit/run_<unit>.sh` | unit testbenches, after `python3 model/dump_units.py` |
 
 A stage reruns when the content of its inputs changes. The recorded runs used the pinned thread counts: `THREADS=4` (the
