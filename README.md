@@ -41,7 +41,9 @@ signed off in release 1.5**: on the new ECO database the metal-only change's scr
 spare group, and after those nets were released (5bd0462) it still leaves 5 markers on M2 there (run `metal-15b`,
 `signoff/pending`), so `make metal`, and with it `make signoff`, stops at that stage. No `make signoff` from a clean
 clone of release 1.5 has run. The released function at 889 ps with the no-estimate word is therefore not delivered on
-release 1.5's base layers; release 1.4's `ddc_metal` database carries the ring fault.
+release 1.5's base layers; release 1.4's `ddc_metal` database carries the ring fault. The figures below are those of
+the databases built from the RTL and flow of 0cd440f; later commits change only the metal-only stage, records and
+documents.
 
 | target | `ddc` | `ddc_eco` | `ddc_fast` | limit |
 |---|---|---|---|---|
