@@ -65,9 +65,10 @@ metal-map: metal-synth $(if $(filter $(ECO_DIR)/final.odb,$(METAL_START)),eco-gd
 # patched DEF and read into a fresh database, which must match the start but for those nets. The router's check of
 # the spliced layout can mark corners that the scratch route did not see; flow/metal_final.tcl then writes them as
 # keep-outs and exits with status 3, and the route runs again around them. A scratch route that shorts a touched net to
-# a held net's wire releases that net and exits with status 3 itself, and the next attempt routes it too. The attempts
-# are at most four.
-METAL_ATTEMPTS := 4
+# a held net's wire releases that net and exits with status 3 itself, and the next attempt routes it too. A marker
+# between a released net and a held net releases the held net as well, in place of a keep-out. The attempts are at
+# most six.
+METAL_ATTEMPTS := 6
 METAL_ROUTE_RUN = rm -f $(METAL_DIR)/metal_keepouts.txt $(METAL_DIR)/metal_released.txt && \
   for attempt in $$(seq $(METAL_ATTEMPTS)); do \
   $(METAL_OPENROAD) flow/metal_route.tcl; status=$$?; \

@@ -97,16 +97,47 @@ lassign $area left bottom right top
 file delete $build_dir/metal_final_drc.rpt
 drt::check_drc -box [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] \
   [expr {$top + $margin}]] -output_file $build_dir/metal_final_drc.rpt
+set released {}
+if {[file exists $build_dir/metal_released.txt]} {
+  foreach name [split [string trim [read_text $build_dir/metal_released.txt]]] {
+    dict set released $name 1
+  }
+}
 set keepouts {}
+set releases {}
 if {[file exists $build_dir/metal_final_drc.rpt]} {
   foreach marker [lrange [split [regsub -all {violation type:} [read_text $build_dir/metal_final_drc.rpt] "\x01"] "\x01"] 1 end] {
     set ours 0
+    set on_released 0
+    set held_names {}
     foreach {- name} [regexp -all -inline {net:(\S+)} $marker] {
-      if {[dict exists $touched [string map {\\ ""} $name]] || [dict exists $touched $name]} {
+      if {[$block findNet $name] eq "NULL"} {
+        set name [string map {\\ ""} $name]
+      }
+      if {[dict exists $touched $name]} {
         set ours 1
+      } elseif {[$block findNet $name] ne "NULL"} {
+        if {[[$block findNet $name] getSigType] ni {POWER GROUND}} {
+          lappend held_names $name
+        }
+      } else {
+        error "metal_final: marker names no net of the layout: $marker"
+      }
+      if {[dict exists $released $name]} {
+        set on_released 1
       }
     }
     if {!$ours} continue
+
+    # Release the held net at a marker on a released net
+    # A released net was shorted at a pin access that it cannot leave, so a keep-out there blocks its own path (5 M2
+    # markers in run metal-15b). The held net is routed again with it instead.
+    if {$on_released && [llength $held_names]} {
+      foreach name $held_names {
+        dict set releases $name 1
+      }
+      continue
+    }
     if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker -> x1 y1 x2 y2 layer]} {
       error "metal_final: unread marker: $marker"
     }
@@ -115,15 +146,23 @@ if {[file exists $build_dir/metal_final_drc.rpt]} {
       [expr {round(($y1 - $grow) * $units)}] [expr {round(($x2 + $grow) * $units)}] [expr {round(($y2 + $grow) * $units)}]]
   }
 }
-say $report "router_markers_at_change [llength $keepouts]"
+say $report "router_markers_at_change [expr {[llength $keepouts] + [dict size $releases]}]"
+say $report "held_nets_released [dict size $releases]"
 
 # Send markers back to the scratch route
-if {[llength $keepouts]} {
-  set channel [open $build_dir/metal_keepouts.txt a]
-  puts $channel [join $keepouts \n]
-  close $channel
+if {[llength $keepouts] || [dict size $releases]} {
+  if {[llength $keepouts]} {
+    set channel [open $build_dir/metal_keepouts.txt a]
+    puts $channel [join $keepouts \n]
+    close $channel
+  }
+  if {[dict size $releases]} {
+    set channel [open $build_dir/metal_released.txt a]
+    puts $channel [join [dict keys $releases] \n]
+    close $channel
+  }
   close $report
-  puts "metal_final: [llength $keepouts] markers at the change, routing again around them"
+  puts "metal_final: [llength $keepouts] keep-outs and [dict size $releases] released nets, routing again"
   exit 3
 }
 
