@@ -62,17 +62,17 @@ ddc_metal,bench_loop_latency_cycles,10
 ddc_metal,bench_out_samples_per_cycle,1
 ddc_metal,bench_steady_end_ns,6220.44
 ddc_metal,bench_steady_start_ns,246.364
-ddc_metal,cell_area_um2,8297.68
-ddc_metal,cell_power_mw,26.946
+ddc_metal,cell_area_um2,8297.06
+ddc_metal,cell_power_mw,26.9607
 ddc_metal,core_area_um2,16059.9
 ddc_metal,die_area_um2,17203.9
-ddc_metal,excepted_endpoints,392
+ddc_metal,excepted_endpoints,400
 ddc_metal,exceptions,12
-ddc_metal,hold_slack_ns,0.012244
+ddc_metal,hold_slack_ns,0.011955
 ddc_metal,max_delays_ns,4.889
 ddc_metal,period_ns,0.889
-ddc_metal,power_mw,96.6676
-ddc_metal,setup_slack_ns,0.025275
-ddc_metal,synth_cells,54166
-ddc_metal,timed_endpoints,34594
-ddc_metal,wire_length_um,255138
+ddc_metal,power_mw,96.6811
+ddc_metal,setup_slack_ns,0.025543
+ddc_metal,synth_cells,54171
+ddc_metal,timed_endpoints,34599
+ddc_metal,wire_length_um,254082
