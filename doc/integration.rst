@@ -107,7 +107,8 @@ Balance the chip's clock tree to the block's mean insertion delay. The figures a
 clock pins of the block's registers and macros, on the extracted layout with the 5% derates (earliest with the early
 derate, latest with the late one). They come from ``scripts/boundary_timing.tcl`` on the rounding ECO's database (run
 ``eco-15b``) with the flow's extraction. The frozen design (run ``route-15b``) shares its tree and differs from it by
-less than 0.5 ps.
+less than 0.5 ps. On the metal-only change (run ``metal-15c``) the mean insertion delays and the setup slack at each
+port group were measured at SS only, and they differ from these by at most 0.3 ps.
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -503,8 +504,10 @@ To make the next fix:
    their own with every other net held as special wiring, splices their wiring back into the patched DEF, reads that
    into a fresh database, and fails if the components, the special nets or the wiring of any other net differ from
    the start. The scratch router does not apply the corner spacing against held wires, so the stage checks the
-   spliced layout with the router's rules around the touched nets and routes again around each marker, at most three
-   times.
+   spliced layout with the router's rules around the touched nets and routes again around each marker. Where a held
+   wire covers the only access to a spare pin, the router shorts the new net to it. The stage then releases that held
+   net, and any held net that a later marker pairs with it, and routes them again with the touched nets. It makes at
+   most six attempts.
 6. Time the new paths on extracted wires at SS and FF in both modes. Repair, if any is needed, uses spare cells only.
 7. Sign off with a configuration like ``signoff/ddc_metal.toml``: ``[frozen]`` keeps ``base_layers``, ports, pins,
    pin order and outline against the delivered database. Give ``make check`` the list of the spare cells that the
@@ -512,7 +515,8 @@ To make the next fix:
 
 The no-estimate change used groups 39 and 31, the two nearest the ``cr_err`` flops at the east edge: a NAND4, NAND2,
 AND2, NOR4, AOI21 and both inverters of group 39, and a NAND4, NAND2, NOR4 and an inverter of group 31. It touched and
-rerouted 31 nets and changed M1 to M6 and V1 to V5, 11 masks. At the boundary nothing changes: ports, pins, pin order,
+rerouted 31 nets, and on release 1.5's ECO database it also rerouted 3 held nets released at group 31's pins. It
+changed M1 to M6 and V1 to V5, 11 masks. At the boundary nothing changes: ports, pins, pin order,
 outline and every cell stay as in the delivered design, and its LEF and pin order serve both. Take the netlist, SPEF
 and Liberty of the database that you integrate. The new gates lie between registers of the tracking loop, so no path
 from or to a port runs through them. The chains keep 691 and 692 flops, and 38 groups stay free for the next fix.

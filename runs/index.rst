@@ -583,6 +583,16 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 5 (M2, at a keep-out on a released net)
      - the stage failed on its third attempt
      - release 1.5
+   * - ``metal-15c``
+     - 9
+     - metal-only change, a held net at a marker on a released net released too, to sign-off
+     - +25.5
+     - 0
+     - +12.0 at FF
+     - 0
+     - 0 after four attempts
+     - 56,382 / 8,297.1, 26.96 mW, 34 nets rerouted; SIGNOFF PASS
+     - release 1.5
    * - ``fast-15b``
      - 9
      - ``ddc_fast`` with the flow of 0cd440f, to sign-off
@@ -630,4 +640,4 @@ Records:
 - ``release_1_4.rst``: release 1.4, the speed grade ``ddc_fast`` laid out and signed off at 800 ps (``fast-place-a``,
   ``fast-place-abc``, ``fast-tree-a``, ``fast-c``), and the clean-clone run ``release-1.4``.
 - ``release_1_5.rst``: release 1.5, the ring settings' two-load mend laid out at all four levels (``route-15a``,
-  ``fast-15a``, ``route-15b``, ``eco-15b``, ``metal-15a``, ``metal-15b``, ``fast-15b``).
+  ``fast-15a``, ``route-15b``, ``eco-15b``, ``metal-15a``, ``metal-15b``, ``metal-15c``, ``fast-15b``).

@@ -115,8 +115,11 @@ Layout runs
      - rounding ECO on ``route-15b``
      - SIGNOFF PASS
    * - ``metal-15b``
-     - metal-only change on ``eco-15b``
+     - metal-only change on ``eco-15b``, shorted held nets released (5bd0462)
      - not finished: 5 router markers on M2 at spare group 31 (below)
+   * - ``metal-15c``
+     - metal-only change on ``eco-15b``, a held net at a marker on a released net released too (4b12fac)
+     - SIGNOFF PASS
    * - ``fast-15b``
      - speed grade, flow of 0cd440f
      - SIGNOFF PASS
@@ -201,13 +204,75 @@ nets in a session from the DEF with every other net held as special wiring.
   attempt then left 5 markers on M2 at (155.56, 71.90), where the keep-out of the corner between ``_38918_`` and the
   released ``_38929_`` lies on ``_38929_``'s own path, and the stage failed.
 
-So ``ddc_metal`` is not rebuilt on release 1.5. A keep-out should not be drawn on a released net's path, or the change
-should take other spare gates; neither was run, because one attempt takes about 13 minutes of detailed routing and the
-stage starts from its first attempt.
+The keep-out sat on the released net's own path to group 31's pin, where the router could not move around it. 4b12fac
+makes ``flow/metal_final.tcl`` release the held net of such a marker instead, so that the router sees both nets as its
+own, and raises the attempts from four to six. Other markers still become keep-outs. Run on ``metal-15b``'s spliced
+DEF, the new check gave 5 keep-outs and released ``_38918_``. In ``metal-15c`` the stage, which starts again from its
+first attempt, ran as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - released nets
+     - keep-outs
+     - detailed route
+     - router markers
+     - spliced check
+   * - 1
+     - 0
+     - 0
+     - 725 s
+     - 2 shorts
+     - not run; ``_38929_`` and ``_38719_`` released
+   * - 2
+     - 2
+     - 0
+     - 134 s
+     - 0
+     - 6 markers; ``_38918_`` released, 5 keep-outs
+   * - 3
+     - 3
+     - 5
+     - 151 s
+     - 0
+     - 4 markers, 4 keep-outs
+   * - 4
+     - 3
+     - 9
+     - 157 s
+     - 0
+     - 0 markers, 0 checks failed
+
+::
+
+   metal_final: router_markers_at_change 0
+   metal_final: checks_failed 0
+   nets_compared 56280
+   nets_held 56256
+   nets_rerouted 34
+   cell_placements_changed 0
+   masters_changed 0
+
+The stage took 1,345 s. The compare holds the wiring of every other net and every component equal to ``eco-15b``,
+and the GDS differs from ``eco-15b``'s on M1 to M6 and V1 to V5 only (M1 by its via placements). The new paths have
++348.2 ps of setup at SS and +44.4 ps of hold at FF (``metal_timing``). Sign-off at ``ddc_metal`` then gave:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 285 s
+   PASS  routing      5 of 5 items passed, 549 s
+   PASS  drc          3 of 3 items passed, 625 s
+   SIGNOFF PASS ddc_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with +25.5 ps of setup at SS, +12.0 ps of hold at FF, 26.96 mW, 8,297.1 um2, 96.68 mW in all, port skew 33.2 ps,
+clock-pin slew 55.3 ps at TT and 1.72% static drop. The project's own checks pass on the metal database: floorplan
+check with the 11 used spares listed (116 passed), targets (SLVT 0.3%, ``bin_quant`` 327.3 ps), scan shift, the
+four-state check on the copy, ``load_pair`` on the copy with its negative run, and the views. The mean insertion delays
+and the setup slack at each port group, measured at SS only, differ from ``eco-15b``'s by at most 0.3 ps.
 
 Not run
 -------
 
-- A ``make signoff`` from a clean clone, and ``signoff run --release``. The three signed-off databases come from the
+- A ``make signoff`` from a clean clone, and ``signoff run --release``. The four signed-off databases come from the
   working checkout; that a clean checkout rebuilds them byte for byte is not shown for release 1.5.
-- Sign-off at ``ddc_metal``, and the metal copy's checks.

@@ -34,36 +34,32 @@ hold at a `scan_in` port: the tree stage now holds the 94 port-path registers, c
 and the hold repair on extracted wires reads the wires before the constraints, as sign-off does.
 
 The frozen design, the rounding ECO and the speed grade were built stage by stage in the working checkout with the
-flow of commit 0cd440f and signed off with each level's whole `signoff run --record`, which gives **SIGNOFF PASS** at
-`ddc`, `ddc_eco` and `ddc_fast` with every locked goal met; the project's own checks and views pass on all three
-databases (runs `route-15b`, `eco-15b` and `fast-15b`; `runs/signoff.csv` holds their figures). **`ddc_metal` is not
-signed off in release 1.5**: on the new ECO database the metal-only change's scratch route shorted two held nets at a
-spare group, and after those nets were released (5bd0462) it still leaves 5 markers on M2 there (run `metal-15b`,
-`signoff/pending`), so `make metal`, and with it `make signoff`, stops at that stage. No `make signoff` from a clean
-clone of release 1.5 has run. The released function at 889 ps with the no-estimate word is therefore not delivered on
-release 1.5's base layers; release 1.4's `ddc_metal` database carries the ring fault. The figures below are those of
-the databases built from the RTL and flow of 0cd440f; later commits change only the metal-only stage, records and
+flow of commit 0cd440f, and the metal-only change on the new ECO database with the stage of commit 4b12fac, which
+routes again in metal the held nets that block a spare gate's pin access. Each level's whole `signoff run --record`
+gives **SIGNOFF PASS** at `ddc`, `ddc_eco`, `ddc_metal` and `ddc_fast` with every locked goal met, and the project's
+own checks and views pass on all four databases (runs `route-15b`, `eco-15b`, `metal-15c` and `fast-15b`;
+`runs/signoff.csv` holds their figures). The figures below are those runs'; later commits change only records and
 documents.
 
-| target | `ddc` | `ddc_eco` | `ddc_fast` | limit |
-|---|---|---|---|---|
-| `clk` | 889 ps | 889 ps | 800 ps | 889 ps (800 ps at `ddc_fast`), 27 ps setup uncertainty |
-| setup at SS with OCV, both modes | +24.7 ps | +25.4 ps | +15.5 ps | at least +10 ps |
-| hold at FF, both modes | +11.9 ps | +12.0 ps | +12.9 ps | at least +10 ps, 8 ps uncertainty |
-| standard-cell power on the workload at SS | 26.8 mW | 27.0 mW | 30.2 mW | at most 28.4 mW (31.6 mW at `ddc_fast`) |
-| standard-cell area | 8,247.9 um2 | 8,297.1 um2 | 8,377.2 um2 | at most 8,300 um2 (8,800 at `ddc_fast`) |
-| SLVT share of cells | 0.3% | 0.3% | 0.2% | at most 28% |
-| port skew at SS | 33.1 ps | 33.2 ps | 35.4 ps | at most 44 ps (40 ps at `ddc_fast`) |
-| ADC, east and ring port budgets | met | met | met | 356, 578 and 2,500 ps (320, 520 and 2,500 at `ddc_fast`) |
-| clock-pin slew at TT | 55.3 ps | 55.3 ps | 55.2 ps | at most 60 ps |
-| static IR drop | 1.72% | 1.72% | 1.88% | at most 3% per rail |
-| ECO reserve, `bin_quant` stage slack | 329.7 ps | 327.3 ps | not applicable (rounding built in) | at least 300 ps |
-| throughput, loop latency | 1 sample per cycle, 10 cycles | the same | the same | 1 sample per cycle, at most 12 cycles |
-| placed cells | 55,954 with 600 spares | 56,382 | 57,176 | about 50,000 planned, corrected to about 58,000 |
-| scan | 12 chains, 689 and 690 flops | 691 and 692 | 691 and 692 | 12 balanced chains |
-| ECO: frozen cells in place; outline, pins, macros | | 99.76% (133 removed, 0 moved); unchanged (`[frozen]`), 881 nets rerouted | outline, pins and pin order as `ddc` (`[frozen]`) | at least 97%; unchanged |
-| outline, layers | die 164.646 x 104.490 um, signals M1 to M7 | unchanged | unchanged | fixed at RTL freeze; M8 and M9 power only |
-| DRC, LVS, router violations | pass, 0 | pass, 0 | pass, 0 | no class of error beyond a stock block's |
+| target | `ddc` | `ddc_eco` | `ddc_metal` | `ddc_fast` | limit |
+|---|---|---|---|---|---|
+| `clk` | 889 ps | 889 ps | 889 ps | 800 ps | 889 ps (800 ps at `ddc_fast`), 27 ps setup uncertainty |
+| setup at SS with OCV, both modes | +24.7 ps | +25.4 ps | +25.5 ps | +15.5 ps | at least +10 ps |
+| hold at FF, both modes | +11.9 ps | +12.0 ps | +12.0 ps | +12.9 ps | at least +10 ps, 8 ps uncertainty |
+| standard-cell power on the workload at SS | 26.8 mW | 27.0 mW | 27.0 mW | 30.2 mW | at most 28.4 mW (31.6 mW at `ddc_fast`) |
+| standard-cell area | 8,247.9 um2 | 8,297.1 um2 | 8,297.1 um2 | 8,377.2 um2 | at most 8,300 um2 (8,800 at `ddc_fast`) |
+| SLVT share of cells | 0.3% | 0.3% | 0.3% | 0.2% | at most 28% |
+| port skew at SS | 33.1 ps | 33.2 ps | 33.2 ps | 35.4 ps | at most 44 ps (40 ps at `ddc_fast`) |
+| ADC, east and ring port budgets | met | met | met | met | 356, 578 and 2,500 ps (320, 520 and 2,500 at `ddc_fast`) |
+| clock-pin slew at TT | 55.3 ps | 55.3 ps | 55.3 ps | 55.2 ps | at most 60 ps |
+| static IR drop | 1.72% | 1.72% | 1.72% | 1.88% | at most 3% per rail |
+| ECO reserve, `bin_quant` stage slack | 329.7 ps | 327.3 ps | 327.3 ps | not applicable (rounding built in) | at least 300 ps |
+| throughput, loop latency | 1 sample per cycle, 10 cycles | the same | the same | the same | 1 sample per cycle, at most 12 cycles |
+| placed cells | 55,954 with 600 spares | 56,382 | 56,382, 11 spares used | 57,176 | about 50,000 planned, corrected to about 58,000 |
+| scan | 12 chains, 689 and 690 flops | 691 and 692 | 691 and 692 | 691 and 692 | 12 balanced chains |
+| ECO: frozen cells in place; outline, pins, macros | | 99.76% (133 removed, 0 moved); unchanged (`[frozen]`), 881 nets rerouted | base layers, outline, pins and pin order as `ddc_eco` (`[frozen]`), 34 nets rerouted | outline, pins and pin order as `ddc` (`[frozen]`) | at least 97%; unchanged |
+| outline, layers | die 164.646 x 104.490 um, signals M1 to M7 | unchanged | unchanged | unchanged | fixed at RTL freeze; M8 and M9 power only |
+| DRC, LVS, router violations | pass, 0 | pass, 0 | pass, 0 | pass, 0 | no class of error beyond a stock block's |
 
 The power and IR figures are estimates: the SRAM views are typical only, and sign-off adds the specification's 1.2 and
 2.5 mW per macro (1.34 and 2.78 mW at `ddc_fast`) to each view's own power. Timing through the SRAMs rests on the same
@@ -90,8 +86,10 @@ points). SLVT comes from one priced step after the tree (`flow/slvt_priced.tcl`)
 
 The spares take 600 cells (1.1% of the placed cells) and 68 um2 of the core, and add only leakage. Every row point lies
 within 16.1 um of a group; the grid alone reaches 14.2 um, and grid points on a macro move up to 9 um (`make check`).
-On release 1.3's ECO database the metal-only change used 11 spare cells of groups 39 and 31 and changed 11 layers of the
-GDS, M1 to M6 and V1 to V5, and no base layer (`runs/release_1_3.rst`); on release 1.5's it is not yet routed clean.
+On release 1.5's ECO database the metal-only change uses 11 spare cells of groups 39 and 31, reroutes 34 nets (31
+touched and 3 held nets released at the spare pins) and changes 11 layers of the GDS, M1 to M6 and V1 to V5, and no
+base layer (run `metal-15c`, `runs/release_1_5.rst`). Its new paths have +348.2 ps of setup at SS and +44.4 ps of hold
+at FF.
 `doc/integration.rst` (Metal-only fixes) gives the procedure for the next such fix.
 
 ### Placed size
@@ -120,26 +118,22 @@ Each release builds from its own commit, with the locked limits of its time, and
 | 1.3 | 2e9c80f | standard-cell area under 8,300 um2 at every level | clean clone `release-1.3`, SIGNOFF PASS at three levels |
 | 1.4 | 526eb20 | the 1.25 GHz speed grade `ddc_fast` | clean clone `release-1.4`, SIGNOFF PASS at four levels in 187 minutes |
 
-Release 1.5 replaces the databases of releases 1.3 and 1.4 at `ddc`, `ddc_eco` and `ddc_fast`.
+Release 1.5 replaces the databases of releases 1.3 and 1.4 at every level.
 
 ## What is closed and what is open
 
-Closed, by the stage-by-stage runs `route-15b`, `eco-15b` and `fast-15b` with `signoff run --record` at each level: the specification, reference model and RTL (frozen), with the rounding change, the no-estimate word and the
+Closed, by the stage-by-stage runs `route-15b`, `eco-15b`, `metal-15c` and `fast-15b` with `signoff run --record` at
+each level: the specification, reference model and RTL (frozen), with the rounding change, the no-estimate word and the
 grade's loop path as patches; the self-checking testbench (12 runs at 889 ps; 13 cases in the metal and grade copies,
 of which sign-off plays 12 and `tests/bench/run_load_pair.sh` the 13th) on the RTL and the netlists, at 889 ps and at
 800 ps, with coverage and the mutant bars; equivalence, crossings, timing in both modes at SS, TT and FF with the 10 ps
-margins, clocks, electrical rules, routing, power, static IR drop, DRC and LVS at `ddc`, `ddc_eco` and `ddc_fast`;
-the standard-cell power and area goals there; the fixed outline, the macro clocks and the spare groups (`make check`);
-the rounding ECO; the speed grade at 800 ps; the hand-off views of those three databases, written and checked.
+margins, clocks, electrical rules, routing, power, static IR drop, DRC and LVS at all four levels; the standard-cell
+power and area goals there; the fixed outline, the macro clocks and the spare groups (`make check`); the rounding ECO;
+the metal-only change; the speed grade at 800 ps; the hand-off views of the four databases, written and checked.
 
 Open or weak:
-- `ddc_metal` is not rebuilt or signed off on release 1.5. The scratch route of the no-estimate word on the new ECO
-  database shorts two held nets at spare group 31 (run `metal-15a`); with those nets released it routes clean, the
-  spliced layout's check then marks 6 corners, and the route around them leaves 5 M2 markers where a keep-out sits on
-  a released net's own path (run `metal-15b`). The keep-outs should not cover a released net, or the change should
-  take other spare gates; neither has run.
-- No `make signoff` from a clean clone of release 1.5 has run, and `signoff run --release` has not been run on its
-  databases. Release 1.4's clean-clone run is the last one that showed the whole rebuild from a checkout.
+- No `make signoff` from a clean clone of release 1.5 has finished, and `signoff run --release` has not been run on
+  its databases. Release 1.4's clean-clone run is the last one that showed the whole rebuild from a checkout.
 - Sign-off plays at most twelve bench runs, so on the metal and grade copies the `load_pair` run is the project's own
   script on the copy's RTL, not sign-off's bench, and it is not run on their netlists.
 - With `loop_enable` off a wrongly kept initial load on the apply edge would be invisible, so `load_pair` runs the loop
