@@ -603,6 +603,16 @@ extracted layout (hold at FF). Area is the standard-cell area, macros, taps and 
      - 0
      - 57,176 / 8,377.2, 30.22 mW, 0.2% SLVT; SIGNOFF PASS
      - release 1.5
+   * - ``release-1.5``
+     - 9
+     - one ``make signoff`` from a clean clone of f70b611, all four levels, and ``--release`` at each
+     - +24.7, +25.4, +25.5, +15.5
+     - 0
+     - +11.9, +12.0, +12.0, +12.9 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS at all four levels; databases equal to ``route-15b``'s, ``eco-15b``'s, ``metal-15c``'s and ``fast-15b``'s
+     - release 1.5
 
 Records:
 
@@ -640,4 +650,4 @@ Records:
 - ``release_1_4.rst``: release 1.4, the speed grade ``ddc_fast`` laid out and signed off at 800 ps (``fast-place-a``,
   ``fast-place-abc``, ``fast-tree-a``, ``fast-c``), and the clean-clone run ``release-1.4``.
 - ``release_1_5.rst``: release 1.5, the ring settings' two-load mend laid out at all four levels (``route-15a``,
-  ``fast-15a``, ``route-15b``, ``eco-15b``, ``metal-15a``, ``metal-15b``, ``metal-15c``, ``fast-15b``).
+  ``fast-15a``, ``route-15b``, ``eco-15b``, ``metal-15a``, ``metal-15b``, ``metal-15c``, ``fast-15b``), and the clean-clone run ``release-1.5``.

@@ -271,8 +271,28 @@ check with the 11 used spares listed (116 passed), targets (SLVT 0.3%, ``bin_qua
 four-state check on the copy, ``load_pair`` on the copy with its negative run, and the views. The mean insertion delays
 and the setup slack at each port group, measured at SS only, differ from ``eco-15b``'s by at most 0.3 ps.
 
-Not run
--------
+Release run
+-----------
 
-- A ``make signoff`` from a clean clone, and ``signoff run --release``. The four signed-off databases come from the
-  working checkout; that a clean checkout rebuilds them byte for byte is not shown for release 1.5.
+Run ``release-1.5`` is one ``make signoff`` from a clean clone beside the locked limits, with ``build/`` a link to an
+empty folder, and ``make fast`` started in the same clone beside it. The clone was taken at 4b12fac and moved to
+f70b611 during the frozen design's detailed routing, before any stage or sign-off run read a file that changed. The
+commits between change only records, documents, ``runs/signoff.csv`` and ``signoff/pending``, and every sign-off run
+read f70b611's.
+
+- The databases from placement to ``final.odb``, with ``final.def`` and ``final.v``, equal those of ``route-15b``,
+  ``eco-15b``, ``metal-15c`` and ``fast-15b`` byte for byte, so the stage records above are this build's. The
+  metal-only change took the same four attempts. Each GDS differs from its counterpart only in its BGNLIB record and
+  its BGNSTR records (178 at the released levels and 188 at the grade), which hold dates.
+- ``make signoff`` ended after 276 minutes (16,575 s) without an error, with SIGNOFF PASS at ``ddc`` (29 passed) and
+  at ``ddc_eco``, ``ddc_metal`` and ``ddc_fast`` (30 passed each, the lock and the record compared at every level).
+  The project's own checks passed on all four databases: the floorplan, spare and chain checks, the spare-group and
+  delay-cell negative runs, the targets, the scan shift simulations with the protocol's negative run, the four-state
+  checks of the three released levels, ``load_pair`` with its negative run on the metal and grade copies, and VIEWS
+  PASS four times. The run shared the machine with the CI run, the ``--release`` runs and the metal stage of
+  ``metal-15c``, so its time is longer than release 1.4's 187 minutes.
+- ``signoff run --release`` on the clone's databases gave SIGNOFF PASS at ``ddc`` (29 passed), ``ddc_eco``,
+  ``ddc_metal`` and ``ddc_fast`` (30 passed each).
+- ``make fast-equiv`` in the clone proved 9,645 of 9,645 points in 1,550 s.
+- CI from a clean clone of f70b611 passed 16 of 16 steps in 915 s.
+

@@ -38,8 +38,10 @@ flow of commit 0cd440f, and the metal-only change on the new ECO database with t
 routes again in metal the held nets that block a spare gate's pin access. Each level's whole `signoff run --record`
 gives **SIGNOFF PASS** at `ddc`, `ddc_eco`, `ddc_metal` and `ddc_fast` with every locked goal met, and the project's
 own checks and views pass on all four databases (runs `route-15b`, `eco-15b`, `metal-15c` and `fast-15b`;
-`runs/signoff.csv` holds their figures). The figures below are those runs'; later commits change only records and
-documents.
+`runs/signoff.csv` holds their figures). One `make signoff` from a clean clone of f70b611 (run `release-1.5`) rebuilt
+all four databases, DEF and netlists byte for byte and gave SIGNOFF PASS at every level with the project's own checks passing, and
+`signoff run --release` passed on its databases. The figures below are those runs'; later commits change only records
+and documents.
 
 | target | `ddc` | `ddc_eco` | `ddc_metal` | `ddc_fast` | limit |
 |---|---|---|---|---|---|
@@ -106,7 +108,7 @@ is corrected to about 58,000 placed cells, and the spares add 600. The frozen da
 | `route-13f` (release 1.3) | 42,761 | 8,271 | 99 | 1 | 144 | 115 | 1,627 | 916 | 1,414 | 600 | 55,948 | 2,643 |
 | `route-15b` (release 1.5) | 42,765 | 8,271 | 100 | 1 | 150 | 115 | 1,640 | 922 | 1,390 | 600 | 55,954 | 2,643 |
 
-### Earlier releases
+### Releases
 
 Each release builds from its own commit, with the locked limits of its time, and its record is in `runs/`.
 
@@ -117,6 +119,7 @@ Each release builds from its own commit, with the locked limits of its time, and
 | 1.2 | 1c58d2f | spare cells in the base layers and the metal-only change, `ddc_metal` | clean clone `release-1.2b`, SIGNOFF PASS at three levels |
 | 1.3 | 2e9c80f | standard-cell area under 8,300 um2 at every level | clean clone `release-1.3`, SIGNOFF PASS at three levels |
 | 1.4 | 526eb20 | the 1.25 GHz speed grade `ddc_fast` | clean clone `release-1.4`, SIGNOFF PASS at four levels in 187 minutes |
+| 1.5 | f70b611 | the register ring's two-load mend, laid out again at every level | clean clone `release-1.5`, SIGNOFF PASS at four levels in 276 minutes on a shared machine |
 
 Release 1.5 replaces the databases of releases 1.3 and 1.4 at every level.
 
@@ -132,8 +135,6 @@ power and area goals there; the fixed outline, the macro clocks and the spare gr
 the metal-only change; the speed grade at 800 ps; the hand-off views of the four databases, written and checked.
 
 Open or weak:
-- No `make signoff` from a clean clone of release 1.5 has finished, and `signoff run --release` has not been run on
-  its databases. Release 1.4's clean-clone run is the last one that showed the whole rebuild from a checkout.
 - Sign-off plays at most twelve bench runs, so on the metal and grade copies the `load_pair` run is the project's own
   script on the copy's RTL, not sign-off's bench, and it is not run on their netlists.
 - With `loop_enable` off a wrongly kept initial load on the apply edge would be invisible, so `load_pair` runs the loop
@@ -214,7 +215,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 A stage reruns when the content of its inputs changes. The recorded runs used the pinned thread counts: `THREADS=4` (the
 default) to placement and for the ECO, and 6 from the clock tree to the GDS, fixed in the Makefile. At those counts a
 rebuild gives the same database. Make `build/` a link to a scratch folder if you want the results outside the checkout.
-`make signoff` took 187 minutes for four levels in run `release-1.4`, with `make fast` running beside it.
+`make signoff` took 187 minutes for four levels in run `release-1.4`, with `make fast` running beside it, and 276
+minutes in run `release-1.5`, where other runs shared the machine.
 
 ## Layout of the repository
 
