@@ -289,8 +289,8 @@ read f70b611's.
   The project's own checks passed on all four databases: the floorplan, spare and chain checks, the spare-group and
   delay-cell negative runs, the targets, the scan shift simulations with the protocol's negative run, the four-state
   checks of the three released levels, ``load_pair`` with its negative run on the metal and grade copies, and VIEWS
-  PASS four times. The run shared the machine with the CI run, the ``--release`` runs and the metal stage of
-  ``metal-15c``, so its time is longer than release 1.4's 187 minutes.
+  PASS four times. The CI run, the ``--release`` runs and the metal stage of
+  ``metal-15c`` ran beside it, so its time is longer than release 1.4's 187 minutes.
 - ``signoff run --release`` on the clone's databases gave SIGNOFF PASS at ``ddc`` (29 passed), ``ddc_eco``,
   ``ddc_metal`` and ``ddc_fast`` (30 passed each).
 - ``make fast-equiv`` in the clone proved 9,645 of 9,645 points in 1,550 s.

@@ -119,7 +119,7 @@ Each release builds from its own commit, with the locked limits of its time, and
 | 1.2 | 1c58d2f | spare cells in the base layers and the metal-only change, `ddc_metal` | clean clone `release-1.2b`, SIGNOFF PASS at three levels |
 | 1.3 | 2e9c80f | standard-cell area under 8,300 um2 at every level | clean clone `release-1.3`, SIGNOFF PASS at three levels |
 | 1.4 | 526eb20 | the 1.25 GHz speed grade `ddc_fast` | clean clone `release-1.4`, SIGNOFF PASS at four levels in 187 minutes |
-| 1.5 | f70b611 | the register ring's two-load mend, laid out again at every level | clean clone `release-1.5`, SIGNOFF PASS at four levels in 276 minutes on a shared machine |
+| 1.5 | f70b611 | the register ring's two-load mend, laid out again at every level | clean clone `release-1.5`, SIGNOFF PASS at four levels in 276 minutes beside other runs |
 
 Release 1.5 replaces the databases of releases 1.3 and 1.4 at every level.
 
@@ -216,7 +216,7 @@ A stage reruns when the content of its inputs changes. The recorded runs used th
 default) to placement and for the ECO, and 6 from the clock tree to the GDS, fixed in the Makefile. At those counts a
 rebuild gives the same database. Make `build/` a link to a scratch folder if you want the results outside the checkout.
 `make signoff` took 187 minutes for four levels in run `release-1.4`, with `make fast` running beside it, and 276
-minutes in run `release-1.5`, where other runs shared the machine.
+minutes in run `release-1.5`, which ran beside other runs.
 
 ## Layout of the repository
 
